@@ -1,0 +1,347 @@
+siarnaq-adr interface
+=====================
+
+This document gives what you see at the ports and registers of
+``siarnaq_adr``. The behaviour behind it, to the cycle, is in the design plan.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - south, within 50 um of the southwest corner
+     - core clock, 115 MHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - south
+     - core reset, active low, synchronized inside
+   * - ``smp_data``
+     - in
+     - 64
+     - core
+     - west
+     - eight samples; sample ``i`` is ``smp_data[8i+7:8i]``, sample 0 the oldest
+   * - ``smp_valid``
+     - in
+     - 1
+     - core
+     - west
+     - the cycle carries a beat
+   * - ``smp_trigger``
+     - in
+     - 1
+     - core
+     - west
+     - the beat holds the trigger
+   * - ``rl_data``
+     - out
+     - 64
+     - core
+     - east
+     - raster link word
+   * - ``rl_valid``
+     - out
+     - 1
+     - core
+     - east
+     - a word is offered
+   * - ``rl_last``
+     - out
+     - 1
+     - core
+     - east
+     - the word is the tile's last
+   * - ``rl_ready``
+     - in
+     - 1
+     - core
+     - east
+     - the compositor takes the word
+   * - ``fabric_clk``
+     - in
+     - 1
+     -
+     - south
+     - fabric clock, 100 MHz, asynchronous to ``core_clk``
+   * - ``fabric_rst_n``
+     - in
+     - 1
+     - fabric
+     - south
+     - fabric reset, asserted asynchronously, released on a ``fabric_clk`` edge
+   * - ``ahb_hsel``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``,
+       ``ahb_haddr[11:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready``
+     - in
+     -
+     - fabric
+     - south
+     - AHB-Lite slave inputs
+   * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata[31:0]``
+     - out
+     -
+     - fabric
+     - south
+     - AHB-Lite slave outputs, from registers
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     -
+     - south
+     - scan shift enable, test mode
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     - 8 each
+     - per chain
+     - south
+     - chains 0 to 6 on ``core_clk``, chain 7 on ``fabric_clk``
+
+In ``func`` mode hold ``scan_en`` and ``test_mode`` low. ``scan_out`` is low in
+the RTL. The chains exist only in the netlist after scan insertion.
+
+Sample bus
+----------
+
+A beat is a cycle with ``smp_valid`` high. There is no back-pressure: the block
+takes a beat in every cycle, 920 MS/s at 115 MHz, and drops none. A trigger mark
+counts only on a beat. The block ignores the sample bus during a core reset and
+in the first two cycles after ``core_rst_n`` rises. Beats are counted from the
+first beat after that.
+
+Raster link
+-----------
+
+A finished tile leaves as 2,048 words, column by column from column 0, 32 words
+a column. Byte ``i`` of word ``j`` of a column is the count of row ``8j+i``
+(row 0 is sample value 0). A word moves at each rising edge of ``core_clk``
+at which ``rl_valid`` and ``rl_ready`` are both high. Once ``rl_valid`` is high
+it stays high, with ``rl_data`` and ``rl_last`` unchanged, until the word moves.
+``rl_last`` is high with the tile's word 2,047 only. ``rl_valid`` is low during
+a core reset.
+
+A count is the number of records of the frame whose span at that column
+covered that row, plus what remained of the count after the previous readout
+(the count shifted right by ``DECAY``). Counts saturate at 255. A column whose
+position lies outside the record gets no hit from that record.
+
+AHB-Lite slave
+--------------
+
+The slave has 32-bit registers at word-aligned offsets in a 4 KB region
+(``ahb_haddr[11:0]``). A transfer is taken in its address phase, at a rising
+edge of ``fabric_clk`` with ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready``
+high.
+
+- A read of a register returns its value in the data phase with no wait state.
+  A read right after a write to the same register returns the written value.
+- A write takes ``ahb_hwdata`` in the data phase. A write to a settings
+  register (``POST`` to ``PERSIST``) while a load is being handed over
+  (``STATUS.LOAD_BUSY``) is held with ``ahb_hreadyout`` low until the hand-over
+  ends, at most about ten fabric cycles while the core is running. Other writes
+  and all reads have no wait state.
+- A transfer with ``ahb_hsize`` other than 2 (word), an address with
+  ``ahb_haddr[1:0]`` not zero, or an offset that is not in the register table
+  gets the two-cycle ERROR response: ``ahb_hreadyout`` low and ``ahb_hresp``
+  high for one cycle, then both high for one cycle. Such a write changes
+  nothing. ``ahb_hrdata`` is zero in every data phase but that of a good read.
+- A write to a read-only register is ignored, with an OKAY response.
+- While ``fabric_rst_n`` is low, ``ahb_hreadyout`` is high, ``ahb_hresp`` low
+  and ``ahb_hrdata`` zero, and no transfer is taken. The slave takes a transfer
+  at the first rising edge at which ``fabric_rst_n`` is high.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Bits
+     - Reset
+     - Function
+   * - 0x000
+     - ``ID``
+     - RO
+     - 31:0
+     - 0x4144_5241
+     - identity; bits 7:4 give ``ENGINES`` (0x4144_5221 at two engines)
+   * - 0x004
+     - ``CONTROL``
+     - RW
+     - 0
+     - 0
+     - ``LOAD``: write 1 to hand the settings to the core; reads 1 until the core
+       has taken them. Writing 0 has no effect.
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 5:0
+     - 0
+     - bit 0 ``CORE_READY`` (out of reset, raster cleared), bit 1 ``ARMED``,
+       bit 2 ``RENDERING``, bit 3 ``READOUT``, bit 4 ``OVERRUN`` (sticky, cleared
+       when the core takes a load), bit 5 ``LOAD_BUSY``
+   * - 0x010
+     - ``POST``
+     - RW
+     - 11:0
+     - 1024
+     - beats recorded after the trigger beat, before rounding up to a granule
+   * - 0x014
+     - ``WINDOW``
+     - RW
+     - 11:0
+     - 2048
+     - record length in beats
+   * - 0x018
+     - ``ORIGIN``
+     - RW
+     - 31:0
+     - 0xFF80_0000
+     - signed position of column 0 of tile 0 in samples relative to the first
+       sample of the trigger beat, 10 fraction bits (reset value -8,192.0)
+   * - 0x01C
+     - ``STEP``
+     - RW
+     - 25:0
+     - 0x0004_0000
+     - samples per column, 10 fraction bits (reset value 256.0); a value
+       above 0x0200_0000 is stored as 0x0200_0000
+   * - 0x020
+     - ``TILE``
+     - RW
+     - 3:0
+     - 0
+     - tile index; the tile's column ``c`` is at ``ORIGIN + (64 * TILE + c) *
+       STEP``
+   * - 0x024
+     - ``PERSIST``
+     - RW
+     - 9:0
+     - 0x101
+     - bits 7:0 ``RECORDS`` per frame (0 counts as 1); bits 9:8 ``DECAY``, the
+       right shift applied to each count at readout (3 clears)
+   * - 0x030
+     - ``BEATS``
+     - RO
+     - 31:0
+     - 0
+     - beats taken since the core reset
+   * - 0x034
+     - ``RECORDS``
+     - RO
+     - 31:0
+     - 0
+     - bits 15:0 records rendered, bits 31:16 trigger marks ignored while not
+       armed, both since the core reset
+   * - 0x038
+     - ``TIMING``
+     - RO
+     - 23:0
+     - 0
+     - bits 15:0 ``RENDER_CYCLES`` of the last frame, bits 23:16
+       ``STEP_CYCLES`` of the last record
+   * - 0x03C
+     - ``LOADS``
+     - RO
+     - 7:0
+     - 0
+     - loads the core has taken since its reset
+
+Unused bits read 0 and ignore writes. The settings registers (``POST`` to
+``PERSIST``) hold what you wrote, whether or not the core has taken it. The
+read-only registers from ``BEATS`` on show the core's values as a snapshot that
+is at most about 40 core cycles old, and 0 after a fabric reset until the next
+snapshot arrives. During a core reset they hold their last values and
+``CORE_READY`` is 0.
+
+Using the block
+---------------
+
+1. Leave both resets, write the settings and write ``CONTROL.LOAD`` = 1. The
+   core also takes the settings by itself after each core reset.
+2. Drive beats. The block arms once 2,048 beats have been taken after the core
+   reset and the raster is clear (512 cycles), and renders a record at each
+   trigger mark while armed.
+3. After ``RECORDS`` records the tile is read out on the raster link, each
+   count is decayed by ``DECAY``, and the next frame's first record is armed
+   once the link has taken the last word.
+
+Render timing
+-------------
+
+A record ends at ``R = roundup(T + POST, g)`` and starts ``WINDOW`` beats
+earlier, where ``T`` is the trigger beat and ``g`` the granule of the render
+level (see the design plan). A render covers the 64 columns at positions
+``ORIGIN + (64 * TILE + c) * STEP``. It starts when the trigger beat reaches the
+record control, three cycles after the block sampled it, and reads while the
+builder goes on writing. With input at one beat per cycle, a render is free of
+overrun while the pre-trigger depth ``WINDOW - POST`` is at most 1,840 beats for
+steps of 128 samples or more. ``STATUS.OVERRUN`` reports a render that read a
+word the builder had already rewritten.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A builder write and a mapper read on one pyramid macro in one cycle
+     - The write goes ahead. The read is issued in the next cycle in which the
+       macro is free.
+   * - A mapper read of a word not yet written
+     - The read waits until the level's write count has passed the word.
+   * - A mapper read of a word already rewritten
+     - The read goes ahead with the new data, and ``OVERRUN`` is set.
+   * - Several levels completing words in one cycle
+     - Each holds its word. The finest level writes first, one level per cycle.
+   * - A pair that holds the record's last beat
+     - The record's end is rounded up to a word of the render level, so the
+       word is complete and written before the mapper reads it.
+   * - Two accesses to one raster word within two edges
+     - The later access takes the earlier one's write data, so both hits count.
+   * - Render, readout and clear on one engine
+     - They never overlap. The clear ends before the first arm. Readout starts
+       when every engine is idle, and the next record is armed only when the
+       link has taken the tile's last word.
+   * - A setting written during a render
+     - It has no effect on that render. It takes effect after a load, at the
+       next arm.
+   * - A setting written while a load is handed over
+     - The write is held with wait states until the hand-over ends, and then
+       takes effect in the fabric register.
+   * - ``LOAD`` written while a load is handed over, or while the core is in
+       reset
+     - ``LOAD`` stays set and a new hand-over starts once the current one ends
+       or the core is out of reset.
+   * - A trigger while not armed
+     - It is ignored and counted in ``RECORDS[31:16]``.
+   * - ``rl_ready`` low with words in flight
+     - Words wait in the readout FIFO and the link register. None is lost and
+       none is read from the raster without a FIFO entry for it.
+   * - An AHB access in the first cycle after ``fabric_rst_n`` rises
+     - It is taken and completes normally.
+   * - A beat in the first cycle after the core reset ends
+     - Ignored: the first two cycles after ``core_rst_n`` rises are inside the
+       reset. The first beat taken is the one in the third cycle.
+   * - A fabric reset during a hand-over
+     - The core keeps either its previous settings or the new ones, never a
+       mixture. ``LOADS`` tells which.
+   * - A core reset during a hand-over
+     - The fabric withdraws the request and the core, on leaving reset, takes
+       the fabric registers as they are then.

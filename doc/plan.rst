@@ -1,0 +1,631 @@
+siarnaq-adr design plan
+=======================
+
+siarnaq-adr is the acquisition memory and display rasterizer of the oscilloscope
+ASIC. It takes eight 8-bit samples in every core cycle from the ADC
+deinterleaver, keeps a min/max pyramid of the most recent 2,048 beats in two
+single-port SRAMs, maps a zoomed window of that record onto a display tile of
+64 columns by 256 rows, counts hits for every pixel in eight two-port SRAMs,
+and streams finished tiles to the display compositor. An AHB-Lite slave on the
+fabric clock holds the settings.
+
+The block is one flat level, ``siarnaq_adr``, in IHP SG13G2 with the kit's
+standard cells and SRAMs. Flat timing is the sign-off timing and the whole
+IR-drop budget belongs to this level. What is seen at the ports and registers
+is given in the interface document. This document gives the behaviour behind
+it, exactly enough that a cycle-exact model can be written from it, and the
+floorplan, clock and power plans.
+
+Conventions
+-----------
+
+Every core-clock register changes on the rising edge. Cycle ``n`` is the time
+between rising edge ``n`` and rising edge ``n+1``. A value that a unit "drives
+in cycle n" is taken by the registers or SRAM at edge ``n+1``. An input port
+driven in cycle ``n`` is sampled at edge ``n+1``. Unless it is stated
+otherwise, every condition below is evaluated on register outputs and inputs
+as they stand during a cycle, and every action is the register update at the
+edge that ends that cycle.
+
+Numbers are unsigned unless they are called signed. ``x mod 2^n`` is the
+ordinary non-negative remainder. ``>>`` on a signed number is an arithmetic
+shift (floor division by a power of two).
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Instances
+   * - Ingest: input register, beat min/max in two stages
+     - ``adr_ingest``
+     - 1
+   * - Pyramid builder: 12 levels, packing, write arbiter, read registers
+     - ``adr_pyramid``, ``adr_pyramid_level``
+     - 1, 12
+   * - Record control: beat counter, arming, trigger capture, frame sequence
+     - ``adr_record``
+     - 1
+   * - Zoom mapper: positions, level select, pyramid reads, merge, dispatch
+     - ``adr_mapper``
+     - 1
+   * - Column engine: span queue, read-modify-write loop, clear, readout read
+     - ``adr_engine``
+     - ``ENGINES``
+   * - Readout: tile sequencer, credit FIFO, link register
+     - ``adr_readout``
+     - 1
+   * - Control: AHB-Lite slave and registers, crossing to the core
+     - ``adr_ahb_regs``, ``adr_cdc``
+     - 1, 1
+   * - Wrappers: SRAMs, clock gate, synchronizer, reset synchronizer
+     - ``adr_sram_1p512x64``, ``adr_sram_2p512x32``, ``adr_clock_gate``,
+       ``adr_sync``, ``adr_reset_sync``
+     -
+
+``ENGINES`` is 4 or 2. The tile is 64 columns at either value and the raster
+is always eight macros. Column ``c`` belongs to engine ``c mod ENGINES`` as its
+local column ``c / ENGINES``.
+
+Resets and clocks
+-----------------
+
+``core_rst_n`` is asserted asynchronously and released through
+``adr_reset_sync``: when ``core_rst_n`` rises in cycle ``n``, the core
+registers leave reset after edge ``n+2``, and edge ``n+3`` is the first edge at
+which they change. The first beat that the block takes is therefore the one
+driven in cycle ``n+2``. With ``test_mode`` high the synchronizer is bypassed.
+
+``fabric_rst_n`` is released on a ``fabric_clk`` edge by its source. The AHB
+slave uses it directly. The fabric half of ``adr_cdc`` uses a synchronized
+copy.
+
+A core reset alone empties every core pipeline, restarts the beat count and
+the raster clear, returns the core's settings copies to their defaults, and
+makes the core ask for a fresh load (see `Settings crossing`_). The fabric
+side keeps its registers and reports the core as not ready.
+
+A fabric reset alone returns the fabric registers to their defaults. The core
+keeps running on its last committed settings.
+
+Ingest
+------
+
+Stage 0 registers ``smp_data``, ``smp_valid`` and ``smp_trigger`` at every
+edge. Stage 1 registers the minimum and maximum of samples 0 to 3 and of
+samples 4 to 7. Stage 2 registers the minimum and maximum of the two halves.
+Valid and trigger travel with the data. A beat driven in cycle ``n`` is
+therefore at the ingest output (``pair_valid``, ``pair_trigger``,
+``pair_min``, ``pair_max``) in cycle ``n+3``. A cycle with ``smp_valid`` low
+is not a beat: it makes ``pair_valid`` low and its trigger mark is dropped.
+
+Beats are numbered from 0 after each core reset, in the order in which they
+reach the ingest output. ``beat_count`` (32 bits) counts them and
+``beat_number`` is its low 20 bits, the number of the beat at the output.
+
+Pyramid
+-------
+
+A pair is an 8-bit minimum and an 8-bit maximum (minimum in the low byte).
+Level 0 takes one pair from every beat. Level ``k`` (1 to 11) merges two
+consecutive pairs of level ``k-1`` (minimum of the minima, maximum of the
+maxima), so pair ``j`` of level ``k`` covers beats ``j*2^k`` to
+``(j+1)*2^k - 1``. Four pairs pack into a 64-bit word, slot ``s`` in bits
+``16s+15`` to ``16s``.
+
+Each level is a ring that holds the most recent 2,048 beats.
+
+.. list-table:: Pyramid memory map
+   :header-rows: 1
+
+   * - Level
+     - Macro
+     - Words
+     - Address of word ``w``
+     - Slot of pair ``j``
+   * - 0
+     - ``u_mem0``
+     - 512
+     - ``w mod 512``
+     - ``j mod 4``
+   * - 1 to 9
+     - ``u_mem1``
+     - ``512 >> k``
+     - ``512 - (1024 >> k) + (w mod (512 >> k))``
+     - ``j mod 4``
+   * - 10
+     - ``u_mem1``
+     - 2 pairs
+     - 511
+     - ``j mod 2``
+   * - 11
+     - ``u_mem1``
+     - 1 pair
+     - 511
+     - 2
+
+For levels 0 to 9 a word ``w`` holds pairs ``4w`` to ``4w+3``. For levels 10
+and 11 the unit of writing is one pair, and the word index ``w`` is the pair
+index ``j``. Slot 3 of word 511 is never written.
+
+Timing of the builder, where ``X`` is the cycle in which a level-0 pair is at
+the ingest output:
+
+- Level 0: if the beat number ``b`` has ``b mod 4 = 3``, ``u_mem0`` is written
+  in cycle ``X`` at address ``(b >> 2) mod 512`` with the three held pairs in
+  slots 0 to 2 and the new pair in slot 3. Otherwise the pair is held in slot
+  ``b mod 4``. ``mem0_busy`` is high in cycle ``X`` exactly when it writes.
+- Level ``k`` of 1 to 11 counts its own pairs from 0 after reset. When level
+  ``k-1`` outputs a pair with an even index, level ``k`` holds it. When it
+  outputs a pair with an odd index, level ``k`` outputs the merged pair in the
+  next cycle. A level-``k`` pair therefore appears ``k`` cycles after the pair
+  of its last beat.
+- In the cycle in which a level of 1 to 9 outputs the pair for slot 3, or in
+  which level 10 or 11 outputs any pair, the completed word (or pair, with its
+  slot's byte mask) becomes pending at the end of that cycle.
+- ``u_mem1`` arbiter: in every cycle in which some level is pending, the
+  finest pending level writes and its pending flag clears at the end of the
+  cycle. ``mem1_busy`` is high in every cycle in which some level is pending.
+
+A level never completes a word again before its pending word is written: level
+1 completes one every 8 beats and the arbiter serves it first.
+
+``written_pairs`` counts, for each level, the pairs whose word has been
+written, modulo ``2^(20-k)``: 4 at each word write for levels 0 to 9, 1 at each
+write for levels 10 and 11. The count rises at the edge of the write. The
+pyramid shows the mapper the count of the level ``read_level``.
+
+Mapper reads. The mapper drives ``read_enable`` with ``read_select`` (0 for
+``u_mem0``) and ``read_address`` only in a cycle in which that macro is not
+busy, so a builder write always wins and a mapper read waits for the next free
+cycle. A read driven in cycle ``r`` is taken by the macro at edge ``r+1``, its
+``DOUT`` is registered beside the macro at edge ``r+2``, and ``read_data`` (the
+register of the macro that was read) is valid in cycle ``r+2``.
+
+Record control and frame sequence
+---------------------------------
+
+``adr_record`` has five states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Leaves when, in a cycle
+     - To
+   * - FILL (after reset)
+     - ``beat_count`` is at least 2,048 and every engine has finished its
+       clear
+     - ARMED
+   * - ARMED
+     - a beat with its trigger mark is at the ingest output
+       (``render_start``)
+     - RENDER
+   * - RENDER
+     - the mapper finishes (``mapper_done``), and fewer than ``RECORDS``
+       records of the frame are done with this one
+     - ARMED
+   * - RENDER
+     - ``mapper_done`` for the frame's last record
+     - DRAIN
+   * - DRAIN
+     - every engine is idle (``engines_idle``)
+     - READOUT
+   * - READOUT
+     - the link takes the tile's last word (``tile_done``)
+     - ARMED
+
+``RECORDS`` of 0 counts as 1. At every edge that enters ARMED, the active
+settings are copied from the staged set (``active_*``), and the render level is
+computed from the staged step (see `Level select`_). A trigger mark on a beat
+outside ARMED is ignored and counted in ``triggers_ignored``. The beat number
+of the accepted trigger beat is ``T``. ``records_done`` counts ``mapper_done``.
+``readout_start`` is high in the first cycle of READOUT.
+
+``render_cycles``: a timer restarts at the edge that leaves ARMED (``E_t``). At
+each raster write of a span (edge ``E_w``) it notes ``E_w - E_t``, and the noted
+value is copied into ``render_cycles`` at the edge that enters READOUT. It is 0
+when no span was written since ``E_t`` and saturates at 65,535.
+
+Settings
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Width
+     - Meaning
+   * - ``POST``
+     - 12
+     - beats after the trigger beat, before rounding
+   * - ``WINDOW``
+     - 12
+     - length of the record in beats, counted back from its end
+   * - ``ORIGIN``
+     - 32, signed
+     - position of column 0 of tile 0, in samples relative to the first sample
+       of the trigger beat, 10 fraction bits
+   * - ``STEP``
+     - 26
+     - samples per column, 10 fraction bits, at most ``2^15`` (writes above it
+       are stored as ``2^15``)
+   * - ``TILE``
+     - 4
+     - tile index
+   * - ``RECORDS``
+     - 8
+     - records per frame
+   * - ``DECAY``
+     - 2
+     - shift applied to each count at readout: 0 keeps, 1 halves, 2 quarters,
+       3 clears
+
+Level select
+~~~~~~~~~~~~
+
+With ``s = STEP >> 10``, the level ``L`` is 0 when ``s < 16``, otherwise
+``min(11, floor(log2(s)) - 3)``. This is the coarsest level with
+``8 * 2^L <= STEP`` (or 0). The granule ``g`` is ``4 * 2^L`` beats for ``L``
+up to 9 and ``2^L`` beats for levels 10 and 11.
+
+Record
+~~~~~~
+
+The record ends at ``R = roundup(T + POST, g)``, the first granule boundary at
+or after ``T + POST``, and starts at ``R - WINDOW``. Relative to the trigger
+beat, ``end_rel = R - T`` (0 to 6,142), and in samples relative to the first
+sample of the trigger beat the record covers ``[lo_rel, hi_rel)`` with
+``lo_rel = 8 * (end_rel - WINDOW)`` (signed) and ``hi_rel = 8 * end_rel``. The
+rounding makes the last word that the render uses a complete one.
+
+Zoom mapper
+-----------
+
+Column positions are fixed point with 10 fraction bits and 38 bits in all
+(signed), which no position of any tile can overflow::
+
+    P(c) = ORIGIN + (64 * TILE + c) * STEP        c = 0 .. 64
+    q(c) = P(c) >> 10                             (signed samples)
+
+Column ``c`` is outside the record, and gets no span, when ``q(c) < lo_rel`` or
+``q(c) >= hi_rel``. Otherwise it covers samples ``q(c)`` to ``e(c)``::
+
+    e(c)  = min(max(q(c), q(c+1) - 1), hi_rel - 1)
+    A0    = (8*T + q(c)) mod 2^23
+    A1    = (8*T + e(c)) mod 2^23
+    j0    = A0 >> (3 + L)          j1 = A1 >> (3 + L)      (modulo 2^(20-L))
+    w(j)  = j >> 2 for L <= 9, j for L >= 10
+
+The column reads words ``w(j0)`` to ``w(j1)`` in order (one or two reads up to
+level 9, up to three at levels 10 and 11). From each word it merges the pairs
+``j`` with ``j0 <= j <= j1`` that the word holds: the span's ``lo`` is the
+minimum of their minima and ``hi`` the maximum of their maxima.
+
+A read of word ``w`` waits until the word is written and the macro is free.
+With ``u = 4`` pairs per word for levels 0 to 9 and ``u = 1`` above, and the
+level's ``written_pairs`` as ``wp``::
+
+    d       = (wp - u*(w+1)) mod 2^(20-L)
+    present = d < 2^(19-L)
+    rewrite = present and d >= (2048 >> L)
+
+A read is granted in a cycle in which the word is present and its macro is not
+busy. A granted read with ``rewrite`` sets the sticky ``overrun`` flag; the
+data is used as read. ``overrun`` clears at a load commit.
+
+The mapper's cycles. ``render_start`` is in cycle ``X``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Cycles
+     - Work
+   * - SETUP1
+     - ``X+1``
+     - capture ``T``, ``end_rel``, ``(64 * TILE) * STEP``
+   * - SETUP2
+     - ``X+2``
+     - ``P(0)``, ``lo_rel``, ``hi_rel``
+   * - SETUP3
+     - ``X+3``
+     - ``P(1)``, column 0
+   * - COL_A
+     - 1
+     - ``q``, ``e``, ``A0``, ``A1``, outside test; an outside column steps to
+       the next column at the end of this cycle
+   * - COL_B
+     - 1
+     - ``j0``, ``j1``, word indices and addresses; the merge starts from
+       ``lo = 255``, ``hi = 0``
+   * - READ
+     - 1 or more
+     - one cycle for each granted read, the next word in the next cycle;
+       waits while the read is not granted
+   * - WAIT1, WAIT2
+     - 2
+     - the last read's data is merged in WAIT2
+   * - DISPATCH
+     - 1 or more
+     - push the span when the engine's queue is not full, and step to the
+       next column at the end of the same cycle
+   * - IDLE
+     -
+     - after the last column
+
+A read granted in cycle ``r`` is merged in cycle ``r+2``. The edge that enters
+COL_A for a column is that column's step. After column 63 the mapper finishes:
+``mapper_done`` is high in the cycle that ends column 63 (its COL_A when it is
+outside, its push cycle otherwise).
+
+A span is pushed to engine ``c mod ENGINES`` with its local column
+``c / ENGINES``, ``lo`` and ``hi``. ``queue_full`` is the engine's registered
+flag for a full queue. The first span of each record carries ``span_measure``.
+``step_cycles`` is the number of edges from that span's column step to the
+raster write of its first word (saturating at 255). It is updated at that
+write. With no contention it is 9: step (COL_A), COL_B, READ, WAIT1, WAIT2,
+DISPATCH, engine issue, access, and the write at the end of update.
+
+Column engine
+-------------
+
+With ``B = 8 / ENGINES`` banks, word ``k`` (0 to 63) of local column ``c``
+holds rows ``4k`` to ``4k+3`` (row ``4k+p`` in bits ``8p+7`` to ``8p``) and lives
+in bank ``k mod B`` at address ``{c, k / B}``. Port A reads and port B writes.
+
+The queue holds two spans. A push at an edge is visible in the next cycle.
+``queue_full`` is high while it holds two.
+
+.. list-table:: Render pipeline of one word
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Work
+   * - ``i``
+     - issue
+     - the word ``k`` of the queue's head span: ``lo >> 2`` in the first cycle
+       of the span, then one more in each cycle. Compare ``(c, k)`` with the
+       words issued in cycles ``i-1`` and ``i-2``. Drive port A of bank
+       ``k mod B``, unless one of them matches. After the word ``hi >> 2`` the
+       span leaves the queue at the end of the cycle, and the next span issues
+       in cycle ``i+1``
+   * - ``i+1``
+     - access
+     - the bank reads at edge ``i+1``; its ``DOUT`` is registered beside the
+       macro at edge ``i+2``
+   * - ``i+2``
+     - update
+     - the old word is the write data of cycle ``i+1`` if the word matched the
+       one issued at ``i-1``, else the write data of cycle ``i`` if it matched
+       the one issued at ``i-2``, else the bank's read register. Each pixel
+       whose row lies in ``[lo, hi]`` gains one, saturating at 255. Port B of
+       the same bank writes at edge ``i+3``
+
+A word is read at edge ``i+1`` and written at edge ``i+3``. A later access to
+that word before ``i+3`` would read stale data, or read and write one address on
+one edge, which the macro leaves undefined. The compare and the forwarding
+cover exactly those two writes, so back-to-back spans of one column, whose last
+and first words meet, count every hit. The loop from the read register to port
+B is one cycle. ``render_write`` is high in each update cycle, and
+``measured_write`` in the update cycle of the first word of a span with
+``span_measure``.
+
+The engine is ``idle`` when its queue is empty and no word is in the access
+or update stage.
+
+Clear. After a core reset the engine writes zero to every address of every
+bank in its first 512 cycles (address ``a`` in cycle ``a``), then raises
+``clear_done``. It takes no span before that.
+
+Readout. In a cycle ``i`` with ``readout_read`` for local column ``c`` and pair
+``j``, the engine reads words ``2j`` and ``2j+1`` of column ``c``: banks
+``2j mod B`` and ``(2j+1) mod B`` at address ``{c, (2j) / B}``. In cycle
+``i+2`` it drives ``readout_valid`` and ``readout_data`` with word ``2j`` in the
+low half and ``2j+1`` in the high half, as read, and port B writes each count
+shifted right by ``DECAY`` (zero for ``DECAY`` 3) at edge ``i+3``.
+
+Render, readout and clear never overlap on an engine: the clear ends before
+FILL does, and READOUT begins only when every engine is idle.
+
+Readout and link
+----------------
+
+``readout_start`` is in cycle ``S``. From cycle ``S+1`` the sequencer issues
+word ``n`` of the tile (0 to 2,047) in each cycle in which it holds a credit:
+column ``n >> 5``, pair ``n mod 32``, to engine ``(n >> 5) mod ENGINES``. It
+starts with 8 credits, one for each FIFO entry. Each issue takes a credit. The
+word enters the FIFO at edge ``i+3``.
+
+The link register drives ``rl_data``, ``rl_valid`` and ``rl_last``. At every
+edge at which ``rl_valid`` is low or ``rl_ready`` is high, it takes the FIFO's
+head if the FIFO held a word during the cycle, and otherwise drops
+``rl_valid``. A word taken from the FIFO returns its credit one cycle later, so
+``rl_ready`` reaches no read issue directly. ``rl_last`` marks word 2,047, and
+``tile_done`` is high in the cycle in which that word is taken. With
+``rl_ready`` high, word ``n`` is on the link in cycle ``S + 5 + n``.
+
+Settings crossing
+-----------------
+
+The fabric registers cross to the core by a four-phase handshake whose request
+and acknowledge are low in both reset states.
+
+Fabric half: when a load is wanted (the ``LOAD`` bit, or the core's
+load-wanted flag, synchronized) and the core is alive (synchronized) and the
+acknowledge is low, the request rises. While the request is high, writes to
+the settings registers are held with wait states. When the acknowledge is seen
+high, the request falls and the ``LOAD`` bit clears. If the core's alive flag
+falls while the request is high, the request falls and ``LOAD`` stays set.
+
+Core half: in a cycle in which the synchronized request is high and the core is
+not acknowledging, it copies the fabric settings into a candidate set. It keeps
+the candidate only if the synchronized request is still high in the two
+following cycles: it then commits (``staged`` is set from the candidate,
+``load_commit`` is high for one cycle, ``loads_done`` counts up, the
+load-wanted flag clears) and raises the acknowledge. It lowers the acknowledge
+when the request is seen low. A fabric reset during the copy therefore leaves
+the previous staged set in force. The alive and load-wanted flags rise in the
+first cycle after a core reset, so the core asks for a fresh load.
+
+A load takes effect at the next entry to ARMED.
+
+Status crossing
+---------------
+
+The core's counters (``beat_count``, ``records_done``, ``triggers_ignored``,
+``render_cycles``, ``step_cycles``, ``loads_done``) and the ``overrun`` flag
+cross as a snapshot under a second four-phase handshake that runs
+continuously. The core loads the snapshot and raises its request. The fabric
+copies the snapshot when it sees the request and acknowledges. A snapshot is
+at most a few tens of core cycles old. The beat count changes in every core
+cycle, faster than the fabric samples, so Gray code alone would not give a
+coherent value. The state bits (core ready, armed, rendering, readout) cross
+through two-flop synchronizers.
+
+Overrun limit
+-------------
+
+The builder rewrites a beat's word 2,048 beats after it took the beat, so the
+render must read every word of the tile before that. The mapper reads column
+``c`` no later than about ``200 + 16c`` cycles after the trigger, even with full
+backlogs of full-height spans from the previous record (each engine one span
+in progress and two queued). At one beat per cycle, a render is therefore free
+of overrun when the oldest beat of each shown column is newer than
+``T - 1,840 + 16c``. For a tile whose columns cover 16 beats or more, this
+means a pre-trigger depth ``WINDOW - POST`` of at most 1,840 beats. The default
+settings (``WINDOW`` 2,048, ``POST`` 1,024) show the full record with 1,024
+beats before the trigger.
+
+Figures of the workload
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Definition
+     - Bound
+   * - ``tile_cycles``
+     - ``render_cycles`` of a frame of one record of full-height spans
+     - at most 1,100
+   * - ``step_cycles``
+     - ``step_cycles`` of a render with no spans in the engines' queues
+     - at most 11
+   * - ``dropped_beats``
+     - beats driven after the reset ended, less ``beat_count``
+     - 0
+   * - ``ingest_msps``
+     - ``8 * beat_count`` over the time since the reset ended, in samples per
+       microsecond
+     - at least 920
+
+At four engines a full-height tile needs 16 spans of 64 words in each engine.
+The first word is written 12 cycles after the trigger is captured, the engines
+start 6 cycles apart, and the mapper visits each engine every 24 cycles, well
+inside one span's 64. ``tile_cycles`` is about 1,055 and ``step_cycles`` is 9.
+
+Floorplan
+---------
+
+The outline is a rectangle of about 1.6:1, long east-west, with the core set
+for 52% utilization on the routed design (standard cells and macros over the
+core area).
+
+.. code-block:: text
+
+    +---------------------------------------------------------------------------+
+    |                 [E2 bank1 R0]        [E3 bank1 R0]                        |
+    |                   E2 logic             E3 logic                           |
+    |                 [E2 bank0 MX]        [E3 bank0 MX]                        |
+    | [P1 mem1 R0]                                                              |
+    |  builder  mapper --- span dispatch --- readout gather --- readout         |=> rl_*
+    | [P0 mem0 MX]                                                              |
+    |                 [E0 bank1 R0]        [E1 bank1 R0]                        |
+    |  control          E0 logic             E1 logic                           |
+    |                 [E0 bank0 MX]        [E1 bank0 MX]                        |
+    +-core_clk--ahb_*--scan------------------------------------------------------+
+
+The SRAMs' pins are all on their bottom edge. Macros above their logic are
+placed R0 and those below it MX, so the pins face the logic. Each engine is a
+sandwich of its two banks around its own channel, where a data bit's ``DOUT``
+and ``DIN`` pins lie next to each other and the raster loop stays local. The
+pyramid is a sandwich at the west, and the sample bus enters its channel from
+the west edge. A corridor runs west to east at mid-height for spans and
+readout data. The macros block Metal1 to Metal4, so the channels between macro
+columns carry the vertical runs and are at least 80 um wide.
+
+Sizes. The pyramid macro is 784.48 by 191.34 um and the raster macro 685.49 by
+219.77 um, 1.505 mm2 for the ten. The planned 31,000 cells at an average of
+about 20 um2 add about 0.62 mm2, so 52% needs a core of about 4.1 mm2, or
+2,600 by 1,600 um at 1.6:1. The west column takes the pyramid macro and its
+channel (about 900 um), the two engine columns 686 um each, and the three
+channels between and beside them at least 80 um each. The height holds two
+engine sandwiches of 2 x 220 um plus a channel each, and the corridor. The
+outline is fixed from the first routed design's measured area at RTL freeze.
+
+Clock
+-----
+
+``core_clk`` enters at the southwest corner. A root buffer at the pin drives a
+trunk on the upper layers, with large buffers 600 to 800 um apart, to the middle
+of the sinks, where the tree is built. A trunk rebuffered every 200 um would
+use up the insertion cap on its own. The tree must reach all ten macros and the
+east engines with at most 3.0 ns of insertion delay and 0.6 ns of skew at the
+slow corner, over every sink with the macros' clock pins. The macros'
+clock-to-output leaves about 1.2 ns for their read registers, so a macro's
+clock may arrive early but not late against its read registers. The kit's
+fanout limit of 8 binds the leaves. ``fabric_clk`` has a small tree in the
+control corner.
+
+Power
+-----
+
+The grid has Metal1 rails, Metal5 straps east-west and TopMetal1 straps
+north-south, which are also the block's supply pins. A macro grid of Metal5
+straps crosses each SRAM's Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins, and
+``VDDARRAY!`` joins ``VDD``. The chip's TopMetal2 straps cross the block's
+TopMetal1 pins, and the IR analysis feeds the block only at those crossings.
+Static drop stays at or below 3% on each rail. TopMetal2 stays empty.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget at the slow corner
+   * - ``smp_*``
+     - 3.5 ns input delay, registered at the west edge
+   * - ``rl_data``, ``rl_valid``, ``rl_last``
+     - 4.3 ns output delay, from registers at the east edge
+   * - ``rl_ready``
+     - 4.3 ns input delay, into the link register and FIFO only
+   * - ``ahb_*``, ``fabric_rst_n``
+     - 4.5 ns input and 5.0 ns output delay on ``fabric_clk``, outputs from
+       registers
+   * - crossings and ``core_rst_n``
+     - ``set_max_delay -ignore_clock_latency`` of 8.695 ns, hold false
+   * - SRAM read
+     - ``DOUT`` to its register, about 1.2 ns after the 6.6 ns clock-to-output
+   * - raster loop
+     - read register to port B, one cycle
+   * - placed design
+     - worst setup slack at least -0.43 ns (5% of the period), with scan flops,
+       clock gates, 5% OCV and uncertainty
+
+Scan and clock gating
+---------------------
+
+Scan is full, in eight chains: seven on ``core_clk`` and one on
+``fabric_clk``. No chain mixes clocks and none ends on a synchronizer's first
+stage. Clock gates are ``sg13g2_slgcp_1`` in ``adr_clock_gate``, with the test
+enable on ``scan_en``. They gate the engines, the pyramid levels, the readout
+and the register file. ``test_mode`` lets the reset ports drive the registers
+directly. In ``shift`` both clocks run at 40 ns and ``scan_en`` and
+``test_mode`` are 1; in ``func`` both are 0.
