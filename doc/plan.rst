@@ -215,7 +215,7 @@ Record control and frame sequence
      - every engine is idle (``engines_idle``)
      - READOUT
    * - READOUT
-     - the link takes the tile's last word (``tile_done``)
+     - the cycle after the link took the tile's last word (``tile_done``)
      - ARMED
 
 ``RECORDS`` of 0 counts as 1. At every edge that enters ARMED, the active
@@ -445,8 +445,10 @@ The link register drives ``rl_data``, ``rl_valid`` and ``rl_last``. At every
 edge at which ``rl_valid`` is low or ``rl_ready`` is high, it takes the FIFO's
 head if the FIFO held a word during the cycle, and otherwise drops
 ``rl_valid``. A word taken from the FIFO returns its credit one cycle later, so
-``rl_ready`` reaches no read issue directly. ``rl_last`` marks word 2,047, and
-``tile_done`` is high in the cycle in which that word is taken. With
+``rl_ready`` reaches no read issue directly. ``rl_last`` marks word 2,047. ``tile_done`` is high in the cycle
+after the edge at which the link takes that word (``rl_valid``, ``rl_ready``
+and ``rl_last`` high), so ``rl_ready`` reaches no state register but the
+link's. With
 ``rl_ready`` high, word ``n`` is on the link in cycle ``S + 5 + n``.
 
 Settings crossing

@@ -13,7 +13,6 @@ module adr_sram_2p512x32 (
 
   logic port_a_enable;
   logic port_b_enable;
-  logic [31:0] port_b_read_data;
 
   // keep the array still while the chains shift
   assign port_a_enable = read_enable & ~scan_en;
@@ -45,7 +44,7 @@ module adr_sram_2p512x32 (
     .B_ADDR      (write_address),
     .B_DIN       (write_data),
     .B_DLY       (1'b1),
-    .B_DOUT      (port_b_read_data),
+    .B_DOUT      (),
     .B_BM        (32'hffff_ffff),
     .B_BIST_CLK  (1'b0),
     .B_BIST_EN   (1'b0),

@@ -1,0 +1,104 @@
+Design review
+=============
+
+The plan was reviewed before any design work, against the requirements
+alone, by working concrete cases through it. Each finding below shows a
+failing case. The plan carries every fix, and each finding has a bench run or
+a flow run that covers it. Bench runs are named by their ``+test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 36 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - With columns visited 0, 16, 32, 48 and each engine owning 16 adjacent
+       columns, a full-record view (step 256, level 5) read engine 0's column
+       6 about 264 cycles after the record ended, after the builder had
+       rewritten its word at 256. Columns 6 to 15 overran.
+     - Column ``c`` belongs to engine ``c mod ENGINES`` and the mapper visits
+       the columns in order, so the oldest words are read first.
+     - ``full_record``: overrun flag clear and the tile equal to the model's
+   * - R2
+     - high
+     - The next record was armed before the tile was read out. With one
+       record per frame, a record ending 110 cycles into a 2,048-cycle
+       readout waited while 2,135 more beats entered a 2,048-beat ring, and
+       with ``rl_ready`` low the wait had no bound.
+     - Inside a frame the next record is armed when the mapper has dispatched
+       the last span. At a frame's end it is armed after the link has taken
+       the last word.
+     - ``stalls``: frames of one and of several records with long stalls,
+       overrun clear, tiles equal to the model's
+   * - R3
+     - high
+     - The toggle handshake was not reset-safe. A fabric reset after one load
+       made the core copy the defaults. A core reset after two loads left the
+       core on defaults while the fabric read back the programmed values. A
+       fabric reset during the copy tore it.
+     - A four-phase handshake, low in both reset states. The fabric holds the
+       settings while the request is high, the core keeps its copy only if the
+       request is still high two cycles later, and the core asks for a load
+       when it leaves reset.
+     - ``fabric_reset`` and ``core_reset``: each reset alone at each phase of
+       a load, then a render that shows the settings in force
+   * - R4
+     - high
+     - With a two-flop release, an AHB write in the first cycle after
+       ``fabric_rst_n`` rose completed with OKAY while the slave was still in
+       reset, and the register kept its default.
+     - ``fabric_rst_n`` is released on a ``fabric_clk`` edge and the slave
+       uses it directly, with recovery and removal timed. The limits give it
+       the AHB input budget.
+     - ``fabric_reset``: a write in the first cycle after the reset, read
+       back; recovery and removal slack in the sign-off timing
+   * - R5
+     - medium
+     - Positions had 14 integer bits. With origin 8,192 and step 256, column 32
+       landed on 16,384, wrapped to 0, and columns 32 to 63 redrew the start of
+       the record. The largest step was below ``8 * 2^11``, so level 11 was
+       never used.
+     - Positions have 38 bits (28 integer bits), a position outside the record
+       gives no span, and the step may reach ``2^15`` samples.
+     - ``zoom``: a window past the record's end and a step that selects
+       level 11
+   * - R6
+     - medium
+     - A trigger soon after a core reset made the mapper read pyramid words
+       that were never written: X in a four-state simulation, random data on
+       silicon, and beyond the model.
+     - The record control stays disarmed until the rings hold 2,048 beats, and
+       the mapper's read waits until the level's write count has passed the
+       word.
+     - ``core_reset``: a reset in mid-traffic with triggers right after it;
+       the four-state run of the bench
+   * - R7
+     - medium
+     - At coarse levels the newest beats were still in the level's registers
+       when the mapper read them. With step 2,048 (level 8) and a record
+       ending 100 beats past a word boundary, the last column was drawn from
+       data 2,048 beats old, with no flag.
+     - The record end rounds up to a granule of the render level, and a read
+       waits until its word is written.
+     - ``zoom``: renders at levels 8 to 11 with triggers at unaligned beats
+   * - R8
+     - medium
+     - At three engines the tile became 48 columns, the visit order named
+       column 48, and ``rl_last`` at word 2,047 never came. At two engines the
+       tile was 32 columns.
+     - The tile is 64 columns at any engine count. ``ENGINES`` is 2 or 4,
+       with ``8 / ENGINES`` banks an engine, so there are always eight raster
+       macros.
+     - the synthesis count at two and four engines; the model at two engines
+
+The review found these sound: the ten macros' area of 1.505 mm2 and the three
+macro columns, the pins on each edge, the SRAM read slack of about 1.2 ns, the
+pyramid memory map and its write load of about one word in four beats, the
+raster and readout addressing, 920 MS/s at one beat per cycle, and the
+workload figures at four engines. The core clock's insertion delay was found
+tight, and feasible only with a trunk of large buffers 600 to 800 um apart.
