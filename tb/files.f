@@ -1,0 +1,2 @@
+tb/adr_ahb_master.sv
+tb/siarnaq_adr_tb.sv
