@@ -1,0 +1,48 @@
+# Placement and timing repair
+
+source flow/load.tcl
+read_db $::env(PLACE_DIR)/gpl.odb
+read_sdc $::env(FUNC_SDC)
+source $platform/setRC.tcl
+set placed $::env(PLACE_DIR)/$::env(TOP).placed
+
+# placement with the chains stitched
+global_placement -timing_driven -incremental -density $::env(GPL_DENSITY)
+estimate_parasitics -placement
+
+# Lift the case analysis on scan_en while the design rules are repaired, or its net keeps
+# all of its thousands of loads on one driver instead of a buffer tree.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+global_connect
+
+# setup at the slow corner
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN)
+global_connect
+
+# legal places
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# reports
+set reports $::env(PLACE_DIR)/reports
+file mkdir $reports
+report_design_area
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} \
+  -digits 3 > $reports/setup_paths.rpt
+report_checks -path_delay max -group_path_count 5 -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+report_net -connections scan_en > $reports/scan_en.rpt
+set worst [sta::worst_slack_cmd max]
+puts [format "place: worst setup slack %.3f ns, target %.2f ns" [expr {$worst * 1e9}] $::env(PLACE_SLACK_TARGET)]
+
+# results
+write_db $placed.odb
+write_def $placed.def
+write_verilog $placed.v
