@@ -222,7 +222,8 @@ Record control and frame sequence
 settings are copied from the staged set (``active_*``), and the render level is
 computed from the staged step (see `Level select`_). A trigger mark on a beat
 outside ARMED is ignored and counted in ``triggers_ignored``. The beat number
-of the accepted trigger beat is ``T``. ``records_done`` counts ``mapper_done``.
+of the accepted trigger beat is ``T``. The status bit ``rendering`` covers
+RENDER and DRAIN. ``records_done`` counts ``mapper_done``.
 ``readout_start`` is high in the first cycle of READOUT.
 
 ``render_cycles``: a timer restarts at the edge that leaves ARMED (``E_t``). At
@@ -513,10 +514,12 @@ Figures of the workload
      - Definition
      - Bound
    * - ``tile_cycles``
-     - ``render_cycles`` of a frame of one record of full-height spans
+     - ``render_cycles`` of a frame of one record of full-height spans whose
+       beats are all in the ring at the trigger
      - at most 1,100
    * - ``step_cycles``
-     - ``step_cycles`` of a render with no spans in the engines' queues
+     - ``step_cycles`` of a render with no spans in the engines' queues and
+       no builder write on the first read's macro
      - at most 11
    * - ``dropped_beats``
      - beats driven after the reset ended, less ``beat_count``
@@ -526,7 +529,11 @@ Figures of the workload
        microsecond
      - at least 920
 
-At four engines a full-height tile needs 16 spans of 64 words in each engine.
+A render whose record is still being taken waits for its words, so
+``tile_cycles`` is measured with ``POST`` 0. A column's first read can also
+wait behind the builder's ``u_mem1`` writes, up to six cycles, so
+``step_cycles`` is measured at a trigger phase without such a write. At four
+engines a full-height tile needs 16 spans of 64 words in each engine.
 The first word is written 12 cycles after the trigger is captured, the engines
 start 6 cycles apart, and the mapper visits each engine every 24 cycles, well
 inside one span's 64. ``tile_cycles`` is about 1,055 and ``step_cycles`` is 9.
