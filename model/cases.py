@@ -27,6 +27,7 @@ KINDS = {
     "INGEST": 0x09,
     "WAIT": 0x0A,
 }
+SEQUENTIAL = 0x80
 CORE_NS = 8.695
 FABRIC_NS = 10.0
 # A status read must see one value for this many cycles before it, because the
@@ -253,19 +254,20 @@ class Case:
         print("  %-13s cycle %6d  %s" % (self.name, self.cycle, text), flush=True)
 
     # AHB operations
-    def add_op(self, kind, address=0, data=0, mask=0, gap=4):
-        self.ops.append([self.cycle, KINDS[kind], address, data & 0xFFFF_FFFF, mask & 0xFFFF_FFFF])
+    def add_op(self, kind, address=0, data=0, mask=0, gap=4, sequential=False):
+        code = KINDS[kind] | (SEQUENTIAL if sequential else 0)
+        self.ops.append([self.cycle, code, address, data & 0xFFFF_FFFF, mask & 0xFFFF_FFFF])
         entry = self.ops[-1]
         self.run(gap)
         return entry
 
-    def write(self, name, value, gap=4):
+    def write(self, name, value, gap=4, sequential=False):
         offset = OFFSETS[name] if isinstance(name, str) else name
         for model in self.models:
             model.write_register(offset, value)
         if offset == OFFSETS["CONTROL"] and value & 1 and not self.model.in_reset:
             self.load_windows.append((self.cycle, self.cycle + 64))
-        return self.add_op("WRITE", offset, value, 0, gap)
+        return self.add_op("WRITE", offset, value, 0, gap, sequential)
 
     def settings(self, values, load=True):
         for name, value in values.items():
@@ -273,18 +275,19 @@ class Case:
         if load:
             self.write("CONTROL", 1, gap=8)
 
-    def read(self, name, mask=0xFFFF_FFFF, gap=4):
+    def read(self, name, mask=0xFFFF_FFFF, gap=4, sequential=False):
         offset = OFFSETS[name]
         if name in SETTING_NAMES:
-            return self.add_op("READ", offset, self.model.fabric[name] & mask, mask, gap)
+            return self.add_op("READ", offset, self.model.fabric[name] & mask, mask, gap, sequential)
         if name == "ID":
-            return self.add_op("READ", offset, (0x4144_5201 | (self.model.engines << 4)) & mask, mask, gap)
+            return self.add_op("READ", offset, (0x4144_5201 | (self.model.engines << 4)) & mask, mask, gap,
+                               sequential)
         if name == "CONTROL":
             if not self.model.in_reset and self.in_load_window(self.cycle):
                 raise ModelError("%s: CONTROL read during a load" % self.name)
             value = int(self.model.fabric_load_bit and self.model.in_reset)
-            return self.add_op("READ", offset, value & mask, mask, gap)
-        entry = self.add_op("READ", offset, 0, mask, 0)
+            return self.add_op("READ", offset, value & mask, mask, gap, sequential)
+        entry = self.add_op("READ", offset, 0, mask, 0, sequential)
         self.deferred.append((entry, name, "READ"))
         self.run(gap)
         return entry
@@ -355,7 +358,8 @@ class Case:
         free = 5 * FABRIC_NS
         last_load = -10 ** 6
         for entry in self.ops:
-            cycle, kind, address, data, mask = entry
+            cycle, code, address, data, mask = entry
+            kind = code & ~SEQUENTIAL
             begin = max(cycle * CORE_NS, free)
             begin = math.floor(begin / FABRIC_NS + 1) * FABRIC_NS
             length = 2
@@ -654,6 +658,7 @@ def case_stalls():
     case.run(200)
     case.read("STATUS")
     case.read("RECORDS")
+    case.read("TIMING")
     case.settings({"PERSIST": 0x003, "STEP": fixed(200), "ORIGIN": fixed(-9000)})
     case.run(2000)
     mode.update(name="random", probability=0.7)
@@ -687,6 +692,19 @@ def case_stalls():
 def case_zoom():
     case = Case("zoom", seed=505)
     case.wave = mixed_wave(51)
+    shape = {"name": "wave"}
+    flat_random = random.Random(5052)
+
+    # Squeeze the second 1,024 beats of every 2,048 towards mid-scale, so that the
+    # first level-10 pair of each level-11 pair holds its extremes.
+    def data(c, value, trigger):
+        if shape["name"] == "halves" and c.taken % 2048 >= 1024:
+            return sum((96 + ((value >> (8 * i)) & 0xFF) // 4) << (8 * i) for i in range(8))
+        if shape["name"] == "flat":
+            base = 4 * ((c.taken // 97) % 64)
+            return sum((base + flat_random.randint(0, 3)) << (8 * i) for i in range(8))
+        return value
+    case.data_policy = data
     views = [
         ("level 8, window past the end",
          {"POST": 777, "WINDOW": 2400, "ORIGIN": fixed(-14000), "STEP": fixed(2048), "TILE": 0}),
@@ -709,16 +727,46 @@ def case_zoom():
             case.run_until(case.state_is(READOUT))
             case.run(90)
             case.read("STATUS")
+            case.read("TIMING")
+            shape["name"] = {2: "halves", 4: "wave"}.get(index, shape["name"])
             case.settings(view)
         case.run_until(case.state_is(ARMED))
         case.run(case.random.randint(100, 900))
         case.trigger()
         case.log("%s, level %d, trigger beat %d" % (title, case.model.mapper_level,
                                                      case.model.trigger_beat))
+
+    # level 3 with the columns right behind the builder
+    case.run_until(case.state_is(READOUT))
+    case.run(90)
+    case.read("STATUS")
+    case.read("TIMING")
+    case.settings({"POST": 1200, "WINDOW": 1500, "ORIGIN": fixed(3200), "STEP": fixed(100), "TILE": 0})
+    case.run_until(case.state_is(ARMED))
+
+    # Commit a level-0 load while armed. It takes effect only at the next arm, so
+    # this render must stay at level 3.
+    case.settings({"POST": 200, "WINDOW": 2048, "ORIGIN": fixed(-400), "STEP": fixed(12)})
+    case.run(150)
+    case.trigger()
+    case.log("level %d render with a level-0 load staged, trigger beat %d" % (
+        case.model.mapper_level, case.model.trigger_beat))
+
+    # flat trace for one-word spans
+    case.run_until(case.state_is(READOUT))
+    shape["name"] = "flat"
+    case.run(90)
+    case.read("STATUS")
+    case.read("TIMING")
+    case.run_until(case.state_is(ARMED))
+    case.run(60)
+    case.trigger()
+    case.log("flat trace, level %d, trigger beat %d" % (case.model.mapper_level, case.model.trigger_beat))
     case.finish_frame()
     case.run(90)
     case.read("STATUS")
     case.read("RECORDS")
+    case.read("TIMING")
     case.run(20)
     return case
 
@@ -764,6 +812,7 @@ def case_overrun():
     case.log("overrun %d" % int(case.model.overrun))
     case.run(90)
     case.read("STATUS")
+    case.read("TIMING")
 
     # a load clears the flag
     case.settings({"POST": 1024, "WINDOW": 2048, "ORIGIN": fixed(-8192), "STEP": fixed(256)})
@@ -775,6 +824,7 @@ def case_overrun():
     case.log("overrun %d" % int(case.model.overrun))
     case.run(90)
     case.read("STATUS")
+    case.read("TIMING")
 
     # oldest beats at level 0
     case.settings({"POST": 0, "WINDOW": 2500, "ORIGIN": fixed(-20000), "STEP": fixed(12)})
@@ -784,6 +834,7 @@ def case_overrun():
     case.log("overrun %d" % int(case.model.overrun))
     case.run(90)
     case.read("STATUS")
+    case.read("TIMING")
     case.read("RECORDS")
     case.finish_frame()
     case.run(20)
@@ -835,6 +886,7 @@ def case_gaps():
     case.read("BEATS")
     case.read("RECORDS")
     case.read("STATUS")
+    case.read("TIMING")
     case.run(20)
     return case
 
@@ -865,6 +917,15 @@ def case_registers():
         case.write(name, value, gap=0)
         case.read(name, gap=6)
 
+    # sequential transfers after a nonsequential one
+    case.read("POST", gap=0)
+    for name in ("WINDOW", "ORIGIN", "STEP", "TILE", "PERSIST"):
+        case.read(name, gap=0, sequential=True)
+    case.write("ORIGIN", 0x1357_9BDF, gap=0)
+    case.write("STEP", 0x0000_4321, gap=0, sequential=True)
+    case.read("ORIGIN", gap=0)
+    case.read("STEP", gap=6, sequential=True)
+
     # read-only registers ignore writes
     for name in ("ID", "STATUS", "BEATS", "RECORDS", "TIMING", "LOADS"):
         case.write(name, 0xFFFF_FFFF, gap=0)
@@ -891,7 +952,14 @@ def case_registers():
     case.read("POST")
     case.run(150)
     case.write("POST", 400)
-    case.write("CONTROL", 1, gap=150)
+
+    # Only settings writes wait during a hand-over. Reading ID first lets the
+    # request rise before the writes reach the slave.
+    case.write("CONTROL", 1, gap=0)
+    case.read("ID", gap=0)
+    case.write("ID", 0xFFFF_FFFF, gap=0)
+    case.write("CONTROL", 0, gap=0)
+    case.write("BEATS", 0xFFFF_FFFF, gap=150)
     case.read("LOADS")
     case.read("CONTROL")
 

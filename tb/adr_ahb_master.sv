@@ -20,6 +20,7 @@ module adr_ahb_master #(
 
   localparam logic [1:0] IDLE = 2'b00;
   localparam logic [1:0] NONSEQ = 2'b10;
+  localparam logic [1:0] SEQ = 2'b11;
 
   logic        ready_seen = 1'b1;
   logic        resp_seen = 1'b0;
@@ -46,7 +47,7 @@ module adr_ahb_master #(
   // bench and the slave's registers. The task returns at the edge that ends
   // the data phase, with error set for a well-formed two-cycle ERROR response
   // and fault describing any protocol breach.
-  task automatic transfer(input logic write, input logic [2:0] size,
+  task automatic transfer(input logic write, input logic sequential, input logic [2:0] size,
                           input logic [11:0] address, input logic [31:0] wdata,
                           output logic [31:0] rdata, output logic error,
                           output string fault);
@@ -62,7 +63,7 @@ module adr_ahb_master #(
     // Drive the address phase
     #(DRIVE_DELAY_NS);
     hsel = 1'b1;
-    htrans = NONSEQ;
+    htrans = sequential ? SEQ : NONSEQ;
     hwrite = write;
     hsize = size;
     haddr = address;

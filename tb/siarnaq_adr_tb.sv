@@ -75,6 +75,7 @@ module siarnaq_adr_tb;
   bit ahb_done = 1'b0;
   bit fabric_clock_seen = 1'b0;
   bit fabric_released = 1'b0;
+  bit sequential = 1'b0;
 
   // Core-side history
   logic [67:0] applied = '0;
@@ -369,7 +370,7 @@ module siarnaq_adr_tb;
     logic  error;
     string fault;
 
-    master.transfer(write, size, address, wdata, rdata, error, fault);
+    master.transfer(write, sequential, size, address, wdata, rdata, error, fault);
     if (fault != "")
       report($sformatf("AHB operation %0d at %h: %s", ahb_op_index, address, fault));
     else if (error != expect_error)
@@ -400,7 +401,8 @@ module siarnaq_adr_tb;
     for (ahb_op_index = 0; ahb_op_index < ahb_op_count; ahb_op_index++) begin
       line = ahb_lines[ahb_op_index];
       start = line[127:96];
-      kind = line[95:88];
+      sequential = line[95];
+      kind = {1'b0, line[94:88]};
       address = line[75:64];
       data = line[63:32];
       mask = line[31:0];
