@@ -31,3 +31,8 @@ reason = "the chains are stitched after the first global placement"
 
 [power]
 workload = "test=workload"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "an AHB-Lite slave takes a transfer on NONSEQ and SEQ alike, so only htrans[1] decides; IDLE and BUSY are both ignored"
