@@ -1,0 +1,29 @@
+Runs
+====
+
+Each row is a layout run that decided something. Slacks are at the slow
+corner in ``func`` mode, with 5% derates and the specification's
+uncertainty. Runs before the clock tree use ideal clocks. The record of each
+run is in the file named in the first column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Die (mm2), utilization
+   * - ``place-01.rst``
+     - 27235c0
+     - placement, ideal clocks
+     - +1.112
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 3.754, 53%
