@@ -1,0 +1,47 @@
+Own checks seen to fail
+=======================
+
+Each check that the project writes was run once on a bad input and failed as
+it should. The bad inputs were made in a scratch folder and are not kept in
+the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - What it printed
+   * - ``scripts/check_floorplan.py``
+     - a placed DEF with an engine bank turned to N instead of FS (MX)
+     - ``FAIL macro g_engine[0].u_engine.u_bank0.u_macro is N, not FS (MX)``
+   * - ``scripts/check_floorplan.py``
+     - a placed DEF with ``core_clk`` moved along the south edge
+     - ``FAIL core_clk is 300.0 um from the southwest corner``
+   * - ``scripts/check_macros.py``
+     - a netlist with one bank as the withdrawn 1024x32 macro
+     - ``FAIL the netlist holds the withdrawn macro RM_IHPSG13_2P_1024x32_c2_bm_bist``
+   * - ``make gpl-check``
+     - a copy of ``func.sdc`` naming ports that do not exist
+     - ``FAIL the constraints name get_ports no_such_port, which matches nothing``
+   * - ``make cases-check``
+     - a hand edit of one committed vector file
+     - the difference, and exit status 1
+   * - scan shift simulation (``make gate-scan``)
+     - a netlist whose chain 2 skips the flop at position 99
+     - ``FAIL chain 2: recorded 570, walking one after 569 cycles``, then
+       ``SCAN SHIFT FAIL``
+   * - scan shift simulation
+     - a chain record with one flop moved from chain 3 to chain 4
+     - ``recorded 570, walking one after 571 cycles`` on both chains
+   * - reset simulation (``make gate-reset``)
+     - a netlist whose ``rl_valid`` flop has its reset tied off
+     - ``ERROR ... rl_valid x``, then ``RESET KNOWN FAIL``
+   * - reset simulation
+     - a netlist with ``ahb_hresp`` undriven
+     - ``ahb_hresp z``, 721 of 721 samples unknown, FAIL
+   * - both simulations
+     - a missing netlist, no simulator on the path, no ``PDK_ROOT``
+     - ``ERROR missing ...`` or the missing tool or files, then FAIL
+   * - the bench (``make bench``)
+     - one bit of one expected link word flipped
+     - a mismatch at exactly that cycle and ``BENCH FAIL``
