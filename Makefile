@@ -26,7 +26,12 @@ include tools/sim.mk
 include tools/gatesim.mk
 include tools/tools.mk
 include flow/flow.mk
+include flow/handoff.mk
 
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+.PHONY: signoff
+signoff:
+	scripts/signoff.sh

@@ -10,6 +10,12 @@ set placed $::env(PLACE_DIR)/$::env(TOP).placed
 global_placement -timing_driven -incremental -density $::env(GPL_DENSITY)
 estimate_parasitics -placement
 
+# buffer the ports
+# Lift the case analysis on scan_en and test_mode meanwhile, or their ports get no buffer.
+unset_case_analysis [get_ports {scan_en test_mode}]
+buffer_ports -inputs -outputs
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
 # Lift the case analysis on scan_en while the design rules are repaired, or its net keeps
 # all of its thousands of loads on one driver instead of a buffer tree.
 unset_case_analysis [get_ports scan_en]

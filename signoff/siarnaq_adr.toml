@@ -1,6 +1,6 @@
 # siarnaq_adr: sign-off configuration of the flat block
 
-include = "signoff/siarnaq_adr.limits.toml"
+include = ["signoff/siarnaq_adr.limits.toml", "signoff/siarnaq_adr.power.toml"]
 design = "design.json"
 patience = 3
 

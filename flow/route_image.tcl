@@ -1,0 +1,13 @@
+# Picture of the routed design
+
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
+  read_lef $::env(SRAM_DIR)/lef/$macro.lef
+}
+read_def $::env(ROUTE_DIR)/$::env(TOP).def
+
+# Leave the supply straps and fill out so the signal wiring shows.
+save_image -resolution 1.0 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $::env(ROUTE_DIR)/$::env(TOP).png

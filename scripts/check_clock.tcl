@@ -1,0 +1,134 @@
+# core_clk insertion delay and skew
+
+set platform $::env(PLATFORM_DIR)
+set sram_dir $::env(SRAM_DIR)
+set def $::env(CHECK_DEF)
+set max_insertion [expr {[info exists ::env(CHECK_MAX_INSERTION)] ? $::env(CHECK_MAX_INSERTION) : 3.0}]
+set max_skew [expr {[info exists ::env(CHECK_MAX_SKEW)] ? $::env(CHECK_MAX_SKEW) : 0.6}]
+set macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
+puts "check_clock: reading $def at the slow corner"
+
+# views at the slow corner
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach macro $macros {
+  read_lef $sram_dir/lef/$macro.lef
+  read_liberty $sram_dir/lib/${macro}_slow_1p08V_125C.lib
+}
+read_def $def
+
+# constraints with the tree built
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+
+# extracted wires once routed, else estimates from the placement
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "CLOCK" || [$net getSigType] eq "SIGNAL"} {
+    if {[$net getWire] ne "NULL"} {
+      set routed 1
+      break
+    }
+  }
+}
+if {$routed} {
+  puts "check_clock: routed, extracting the wires"
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set spef [file rootname $def].clock.spef
+  write_spef $spef
+  read_spef $spef
+} else {
+  puts "check_clock: not routed, estimating the wires from the placement"
+  # Price clock wires as Metal4, in the middle of the layers the router gives clocks. The
+  # platform's clock wire value put the skew 0.27 ns above what the routed tree measured.
+  set_wire_rc -clock -layer Metal4
+  estimate_parasitics -placement
+}
+
+# late arrival of the rising edge at every sink
+# The sinks are the register clock pins behind every gate and the SRAM clock pins.
+set arrivals {}
+set macro_pins 0
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+    puts "check_clock: FAIL [get_full_name $pin] has no clock arrival"
+    exit 1
+  }
+  if {[get_property [get_cells -of_objects $pin] ref_name] in $macros} {
+    incr macro_pins
+  }
+  lappend arrivals [list [get_full_name $pin] $arrival]
+}
+if {[llength $arrivals] == 0} {
+  puts "check_clock: FAIL core_clk reaches no sink"
+  exit 1
+}
+set arrivals [lsort -real -index 1 $arrivals]
+lassign [lindex $arrivals 0] earliest_pin earliest
+lassign [lindex $arrivals end] latest_pin latest
+set skew [expr {$latest - $earliest}]
+
+# report
+puts [format "check_clock: %d sinks of core_clk, %d of them SRAM clock pins" [llength $arrivals] $macro_pins]
+puts "check_clock: earliest sinks"
+foreach item [lrange $arrivals 0 4] {
+  puts [format "  %7.3f ns  %s" [lindex $item 1] [lindex $item 0]]
+}
+puts "check_clock: latest sinks"
+foreach item [lreverse [lrange $arrivals end-4 end]] {
+  puts [format "  %7.3f ns  %s" [lindex $item 1] [lindex $item 0]]
+}
+puts [format "check_clock: insertion delay %.3f ns (limit %.2f), skew %.3f ns (limit %.2f)" \
+  $latest $max_insertion $skew $max_skew]
+
+# SRAM clock against the registers that take its read data
+# A macro clock that comes later than its read registers eats into the 1.2 ns that is left
+# after the SRAM clock-to-output, so it may only be early.
+set late_macros 0
+foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
+  set outputs [get_pins -of_objects $macro -filter "direction == output"]
+  set readers {}
+  foreach endpoint [get_fanout -from $outputs -endpoints_only -flat] {
+    set cell [get_cells -of_objects $endpoint]
+    foreach clock_pin [get_pins -of_objects $cell -filter "is_register_clock == 1"] {
+      lappend readers [get_property $clock_pin arrival_max_rise]
+    }
+  }
+  if {![llength $readers]} continue
+  set earliest_reader [tcl::mathfunc::min {*}$readers]
+  set macro_clock 0.0
+  foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
+    if {[sta::is_clock $pin]} {
+      set macro_clock [expr {max($macro_clock, [get_property $pin arrival_max_rise])}]
+    }
+  }
+  set lead [expr {$earliest_reader - $macro_clock}]
+  puts [format "check_clock: %-40s clock %.3f ns, %3d read registers from %.3f ns, lead %+.3f ns" \
+    [get_full_name $macro] $macro_clock [llength $readers] $earliest_reader $lead]
+  if {$lead < 0} {
+    incr late_macros
+  }
+}
+
+# verdict
+set failed 0
+if {$late_macros} {
+  puts "check_clock: FAIL $late_macros SRAMs are clocked after their read registers"
+  set failed 1
+}
+if {$latest > $max_insertion} {
+  puts [format "check_clock: FAIL insertion delay %.3f ns over %.2f ns at %s" $latest $max_insertion $latest_pin]
+  set failed 1
+}
+if {$skew > $max_skew} {
+  puts [format "check_clock: FAIL skew %.3f ns over %.2f ns, %s to %s" $skew $max_skew $earliest_pin $latest_pin]
+  set failed 1
+}
+if {$failed} {
+  exit 1
+}
+puts "check_clock: PASS"
