@@ -39,14 +39,12 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: standard cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
 
-# size the core for the utilization after scan and repair
-# Scan flops, the scan_en tree and repair buffers grow the cells by about FLOORPLAN_CELL_GROWTH
-# between synthesis and the placed design, which is where the utilization is judged.
-set utilization [expr {$::env(FLOORPLAN_UTILIZATION) / 100.0}]
-set aspect $::env(FLOORPLAN_ASPECT)
-set core_area [expr {($cell_area * $::env(FLOORPLAN_CELL_GROWTH) + $macro_area) / $utilization}]
-set core_width [expr {sqrt($core_area * $aspect)}]
-set core_height [expr {$core_width / $aspect}]
+# take the outline fixed at RTL freeze
+# It was sized from the first routed design for 52% utilization, standard cells and macros over the core.
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
+set estimate [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: %.1f%% utilization from synthesis, before scan, the trees and repair" $estimate]
 
 # keep room for the macro columns and rows
 set halo $::env(MACRO_HALO)
@@ -61,9 +59,7 @@ set bank_height [expr {double([$bank_master getHeight]) / $dbu}]
 set least_width [expr {$halo + $pyramid_width + 2 * $bank_width + 3 * $channel}]
 set least_height [expr {2 * $halo + 4 * $bank_height + 3 * $channel}]
 if {$core_width < $least_width || $core_height < $least_height} {
-  puts "floorplan: WARNING the macros need more than the utilization target gives"
-  set core_width [expr {max($core_width, $least_width)}]
-  set core_height [expr {max($core_height, $least_height)}]
+  error "floorplan: the outline is too small for the macro columns and rows and their channels"
 }
 
 # snap to sites and rows

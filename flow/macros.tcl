@@ -53,8 +53,18 @@ if {$column_gap < $channel || $row_gap < $channel} {
 
 # Macros below their logic are mirrored about x, so that the pins on their bottom edge face up into it.
 set pyramid_master_name [$pyramid_master getName]
-put_macro [find_macro $block $pyramid_master_name u_pyramid/u_mem1/u_macro] $pyramid_x $corridor_top R0
-put_macro [find_macro $block $pyramid_master_name u_pyramid/u_mem0/u_macro] $pyramid_x [expr {$corridor_bottom - $pyramid_height}] MX
+# The builder, the mapper, the ingest and the control need a channel far taller than the corridor,
+# or they spill behind the pyramid macros and their wires cross them on the upper layers. So the
+# macros stand at the top edge and just above a strip that carries the south pins' wires east, and
+# the channel between them holds the corridor.
+set pyramid_upper_y [expr {$core_top - $edge_y - $pyramid_height}]
+set pyramid_lower_y [expr {$core_bottom + $::env(SOUTH_STRIP)}]
+if {$pyramid_lower_y + $pyramid_height + $halo > $corridor_bottom || $pyramid_upper_y - $halo < $corridor_top} {
+  error "macros: the pyramid channel does not hold the corridor"
+}
+put_macro [find_macro $block $pyramid_master_name u_pyramid/u_mem1/u_macro] $pyramid_x $pyramid_upper_y R0
+put_macro [find_macro $block $pyramid_master_name u_pyramid/u_mem0/u_macro] $pyramid_x $pyramid_lower_y MX
+
 
 set bank_master_name [$bank_master getName]
 foreach engine {0 1 2 3} {
@@ -71,7 +81,9 @@ foreach engine {0 1 2 3} {
 }
 
 # rows under the macros and their halos
-cut_rows -halo_width_x $halo -halo_width_y $halo
+# Cut one more row above and below each macro: the first rail outside the macro grid's halo
+# otherwise gets no via up to TopMetal1 beside the pyramid macros.
+cut_rows -halo_width_x $halo -halo_width_y [expr {$halo + $row_height}]
 
 # Keep the vertical channels beside the macros at half density, since the macros block Metal1 to
 # Metal4 and every north-south wire between the rows of logic runs there.
