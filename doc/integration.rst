@@ -27,7 +27,8 @@ checkout.
    * - Netlist
      - ``siarnaq_adr.v``
    * - Parasitics
-     - ``siarnaq_adr_slow.spef``, ``siarnaq_adr_fast.spef``
+     - ``siarnaq_adr.spef``, from the kit's extraction rules, which are
+       nominal only
    * - Constraints
      - ``func.sdc``, ``shift.sdc``
    * - Pin order

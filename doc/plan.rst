@@ -541,55 +541,69 @@ inside one span's 64. ``tile_cycles`` is about 1,055 and ``step_cycles`` is 9.
 Floorplan
 ---------
 
-The outline is a rectangle of about 1.6:1, long east-west, with the core set
-for 52% utilization on the routed design (standard cells and macros over the
+The outline is a rectangle of 1.6:1, long east-west, with the core set for
+52% utilization on the routed design (standard cells and macros over the
 core area).
 
 .. code-block:: text
 
     +---------------------------------------------------------------------------+
-    |                 [E2 bank1 R0]        [E3 bank1 R0]                        |
-    |                   E2 logic             E3 logic                           |
-    |                 [E2 bank0 MX]        [E3 bank0 MX]                        |
-    | [P1 mem1 R0]                                                              |
-    |  builder  mapper --- span dispatch --- readout gather --- readout         |=> rl_*
-    | [P0 mem0 MX]                                                              |
-    |                 [E0 bank1 R0]        [E1 bank1 R0]                        |
-    |  control          E0 logic             E1 logic                           |
-    |                 [E0 bank0 MX]        [E1 bank0 MX]                        |
+    | [P1 mem1 R0]   |  [E2 bank1 R0]      |  [E3 bank1 R0]     |               |
+    |                |    E2 logic         |    E3 logic        |               |
+    |  builder       |  [E2 bank0 MX]      |  [E3 bank0 MX]     |               |
+    |  mapper  ======|== span dispatch ====|== readout gather ==|= readout      |=> rl_*
+    |  ingest        |  [E0 bank1 R0]      |  [E1 bank1 R0]     |               |
+    |  control       |    E0 logic         |    E1 logic        |               |
+    | [P0 mem0 MX]   |  [E0 bank0 MX]      |  [E1 bank0 MX]     |               |
     +-core_clk--ahb_*--scan------------------------------------------------------+
+    smp_* enters the west edge at the corridor's height.
 
 The SRAMs' pins are all on their bottom edge. Macros above their logic are
 placed R0 and those below it MX, so the pins face the logic. Each engine is a
 sandwich of its two banks around its own channel, where a data bit's ``DOUT``
-and ``DIN`` pins lie next to each other and the raster loop stays local. The
-pyramid is a sandwich at the west, and the sample bus enters its channel from
-the west edge. A corridor runs west to east at mid-height for spans and
-readout data. The macros block Metal1 to Metal4, so the channels between macro
-columns carry the vertical runs and are at least 80 um wide.
+and ``DIN`` pins lie next to each other and the raster loop stays local. A
+corridor runs west to east at mid-height, between the lower and the upper
+engines, for the spans and the readout data. The macros block Metal1 to
+Metal4, so the channels between the macro columns carry the vertical runs.
+
+The pyramid is a sandwich of its own at the west, but its channel is far
+taller than the corridor: the builder, the mapper, the ingest and the control
+hold about 13,000 of the block's cells. ``u_mem1`` stands at the top edge and
+``u_mem0`` just above a 60 um strip along the south edge, which carries the
+south pins' wires east. The channel between them, about 1,000 um tall, holds
+the corridor, so the sample bus enters it straight from the west edge and the
+spans leave it east along the corridor. A first layout with the pyramid
+macros on either side of the corridor left 58% of the builder behind
+``u_mem1``, with its wires crossing the macro and four pins over the slew
+limit.
 
 Sizes. The pyramid macro is 784.48 by 191.34 um and the raster macro 685.49 by
-219.77 um, 1.505 mm2 for the ten. The planned 31,000 cells at an average of
-about 20 um2 add about 0.62 mm2, so 52% needs a core of about 4.1 mm2, or
-2,600 by 1,600 um at 1.6:1. The west column takes the pyramid macro and its
-channel (about 900 um), the two engine columns 686 um each, and the three
-channels between and beside them at least 80 um each. The height holds two
-engine sandwiches of 2 x 220 um plus a channel each, and the corridor. The
-outline is fixed from the first routed design's measured area at RTL freeze.
+219.77 um, 1.505 mm2 for the ten. The first routed design (run
+``route-01``) held 0.503 mm2 of standard cells after scan, the clock trees
+and repair. The cells and macros, 2.009 mm2, need a core of 3.86 mm2 at 52%,
+about 2,485 by 1,553 um at 1.6:1. On the site and row grid the core is
+2,480.64 by 1,553.58 um (5,168 sites by 411 rows, 1.597:1), and the die adds a
+margin of about 10 um on each side, 2,500.80 by 1,576.26 um. This outline was
+fixed at RTL freeze and never grows. It leaves three channels of 101.7 um
+between and beside the macro columns, above the plan's 80 um, and channels of
+209.7 um between the macro rows.
 
 Clock
 -----
 
 ``core_clk`` enters at the southwest corner. A root buffer at the pin drives a
-trunk on the upper layers, with large buffers 600 to 800 um apart, to the middle
-of the sinks, where the tree is built. A trunk rebuffered every 200 um would
-use up the insertion cap on its own. The tree must reach all ten macros and the
-east engines with at most 3.0 ns of insertion delay and 0.6 ns of skew at the
-slow corner, over every sink with the macros' clock pins. The macros'
+trunk to the middle of the sinks, and the tree is built from there. The trunk
+is three more ``sg13g2_buf_16`` about 380, 700 and 700 um apart along a path of
+1,785 um, routed on Metal5 and TopMetal1 under a rule of double width and
+spacing. A trunk rebuffered every 200 um would use up much of the insertion cap
+on its own. The branches behind the 20 clock gates of ``core_clk`` are built
+first and balanced with the rest when the tree is built from the trunk's end.
+Every sink counts, the ten macros' clock pins with the registers, for at most
+3.0 ns of insertion delay and 0.6 ns of skew at the slow corner. The macros'
 clock-to-output leaves about 1.2 ns for their read registers, so a macro's
 clock may arrive early but not late against its read registers. The kit's
-fanout limit of 8 binds the leaves. ``fabric_clk`` has a small tree in the
-control corner.
+fanout limit of 8 binds the tree's leaves. ``fabric_clk`` has its own root
+buffer at its pin and a small tree.
 
 Power
 -----
