@@ -70,9 +70,10 @@ proc serpentine {flops dbu} {
   return $ordered
 }
 
+# The synchronizer wrappers call their first stage meta, whatever the instance is called.
 proc is_first_stage {inst} {
   set name [string map {\\ {}} [$inst getName]]
-  return [expr {[string match *u_sync*meta* $name] || [string match *u_*reset*meta* $name]}]
+  return [regexp {\.meta(\[[0-9]+\])?($|\$)} $name]
 }
 
 # seven core chains cut from one serpentine, the fabric chain on its own

@@ -17,6 +17,20 @@ the repository.
    * - ``scripts/check_floorplan.py``
      - a placed DEF with ``core_clk`` moved along the south edge
      - ``FAIL core_clk is 300.0 um from the southwest corner``
+   * - ``scripts/check_floorplan.py``
+     - the routed design of ``route-02``, whose fabric chain ended on the
+       snapshot request's synchronizer (an older name pattern had missed it)
+     - ``FAIL chain 7 ends on the synchronizer first stage
+       u_cdc.u_snapshot_request_sync.meta$_DFF_PP0_``
+   * - ``scripts/check_clock.tcl`` (``make clock-check``)
+     - the routed design with the skew limit lowered to 0.3 ns, and the
+       placed design, which has no tree
+     - exit status 1 on both, the second with 25.9 ns of insertion delay
+   * - ``scripts/check_raster_loop.py``
+     - the raster loop report with its worst slack edited to -0.120 ns, and a
+       report of another path group
+     - ``FAIL the raster loop misses one cycle by 0.120 ns``, and ``FAIL ...
+       holds no path of the group raster_loop``
    * - ``scripts/check_macros.py``
      - a netlist with one bank as the withdrawn 1024x32 macro
      - ``FAIL the netlist holds the withdrawn macro RM_IHPSG13_2P_1024x32_c2_bm_bist``

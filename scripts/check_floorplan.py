@@ -12,7 +12,7 @@ PYRAMID = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 BANK = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 CLOCK_PIN_LIMIT = 50.0
-FIRST_STAGE = [re.compile(r".*u_sync.*meta.*"), re.compile(r".*u_.*reset.*meta.*")]
+FIRST_STAGE = [re.compile(r".*\.meta(\[\d+\])?($|\$).*")]
 SKIPPED_AREA = ("sg13g2_fill", "sg13g2_decap")
 
 failures = []
