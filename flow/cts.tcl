@@ -4,6 +4,9 @@ source flow/load.tcl
 read_db $::env(PLACE_DIR)/$::env(TOP).placed.odb
 read_sdc $::env(FUNC_SDC)
 source $platform/setRC.tcl
+# Price clock wires as Metal4, in the middle of the layers that the router gives clocks, as the clock
+# check does.
+set_wire_rc -clock -layer Metal4
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cts_dir $::env(CTS_DIR)
@@ -166,6 +169,40 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
+
+# delay the read registers of an SRAM whose clock comes late
+# The tree balances the macros' clock pins like any other sink, but the read data leaves only about
+# 1.2 ns after the SRAM's clock-to-output, so each macro's clock must lead its read registers.
+set sram_lead $::env(CTS_SRAM_LEAD)
+set delayed 0
+foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
+  set macro_clock 0.0
+  foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
+    if {[sta::is_clock $pin]} {
+      set macro_clock [expr {max($macro_clock, [get_property $pin arrival_max_rise])}]
+    }
+  }
+  set early [dict create]
+  set outputs [get_pins -of_objects $macro -filter "direction == output"]
+  foreach endpoint [get_fanout -from $outputs -endpoints_only -flat] {
+    set cell [get_cells -of_objects $endpoint]
+    foreach clock_pin [get_pins -of_objects $cell -filter "is_register_clock == 1"] {
+      if {[get_property $clock_pin arrival_max_rise] < $macro_clock + $sram_lead} {
+        dict lappend early [get_full_name [get_nets -of_objects $clock_pin]] [get_full_name $clock_pin]
+      }
+    }
+  }
+  dict for {net pins} $early {
+    insert_buffer -buffer_cell $::env(CTS_SRAM_DELAY_CELL) -load_pins [get_pins [lsort -unique $pins]] \
+      -buffer_name sram_read_delay -net_name sram_read_clock
+    incr delayed
+  }
+}
+puts "cts: $delayed leaves of SRAM read registers delayed"
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
 
 # write the reports
 set reports $cts_dir/reports

@@ -53,3 +53,9 @@ $(HANDOFF_DIR)/pin_order.csv: $(PIN_ORDER)
 .PHONY: power-sources
 power-sources: $(ROUTED).def scripts/power_sources.py
 	$(PYTHON) scripts/power_sources.py $(ROUTED).def signoff/$(TOP).power.toml --pitch 100
+
+# the README's picture of the routed block, 3 um a pixel
+.PHONY: doc-picture
+doc-picture: $(ROUTED).def flow/route_image.tcl
+	IMAGE_RESOLUTION=3.0 IMAGE_FILE=doc/images/routed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/route_image.tcl > $(BUILD)/doc_picture.log 2>&1

@@ -9,5 +9,6 @@ foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} 
 read_def $::env(ROUTE_DIR)/$::env(TOP).def
 
 # Leave the supply straps and fill out so the signal wiring shows.
-save_image -resolution 1.0 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  $::env(ROUTE_DIR)/$::env(TOP).png
+set resolution [expr {[info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 1.0}]
+set image [expr {[info exists ::env(IMAGE_FILE)] ? $::env(IMAGE_FILE) : "$::env(ROUTE_DIR)/$::env(TOP).png"}]
+save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} $image

@@ -27,7 +27,7 @@ step() {
 routed=build/route/siarnaq_adr
 
 step layout make gds handoff
-step sign-off signoff run signoff/siarnaq_adr.toml
+step sign-off signoff run signoff/siarnaq_adr.toml ${SIGNOFF_ARGS:-}
 step scan-shift make gate-scan GATE_NETLIST=$routed.v
 step reset-known make gate-reset GATE_NETLIST=$routed.v
 step clock make clock-check
