@@ -27,3 +27,22 @@ run is in the file named in the first column.
      - not routed
      - not routed
      - 3.754, 53%
+   * - ``route-01.rst``
+     - 6717ce5
+     - GDS, sign-off FAIL (crossings, electrical, rtl, record)
+     - +1.161
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 3.754, 54.8%
+   * - ``route-02.rst``
+     - 5454e72
+     - GDS, sign-off FAIL (crossings)
+     - +1.100
+     - 0
+     - +0.066
+     - 0
+     - 0
+     - 3.942, 52.0%
+
