@@ -45,4 +45,21 @@ run is in the file named in the first column.
      - 0
      - 0
      - 3.942, 52.0%
-
+   * - ``route-03.rst``
+     - 4b8d159
+     - GDS, SIGNOFF PASS; own clock check FAIL (one SRAM late by 1 ps)
+     - +0.766
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 3.942, 51.9%
+   * - ``route-04.rst``
+     - 4934226
+     - GDS, SIGNOFF PASS, own checks PASS
+     - +0.904
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 3.942, 51.9%

@@ -4,25 +4,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=()
-
-# run one named step and count it
-step() {
-  local name=$1
-  shift
-  echo "=== $name: $*"
-  local start=$SECONDS
-  if "$@"; then
-    echo "PASS $name ($((SECONDS - start)) s)"
-    passed=$((passed + 1))
-  else
-    echo "FAIL $name ($((SECONDS - start)) s)"
-    failed=$((failed + 1))
-    failures+=("$name")
-  fi
-}
+source scripts/steps.sh
 
 config=signoff/siarnaq_adr.toml
 placed=build/place/siarnaq_adr.placed
@@ -39,9 +21,4 @@ step gate-level make gate
 step equivalence make equiv EQUIV_NETLIST=$placed.v
 step early signoff run $config --early $placed.def
 
-echo
-if [ $failed -gt 0 ]; then
-  echo "failed: ${failures[*]}"
-fi
-echo "$passed passed, $failed failed"
-[ $failed -eq 0 ]
+finish
