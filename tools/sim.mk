@@ -1,7 +1,7 @@
 # Poppy runs of the bench
 
 POPPY ?= poppy
-POPPY_DIR ?= build/bench-poppy
+POPPY_DIR ?= build/bench-four-state
 POPPY_FILES ?= $(BENCH_FILES)
 POPPY_SEED ?= 1
 POPPY_THREADS ?= 2
@@ -9,15 +9,15 @@ POPPY_FLAGS ?= --top $(BENCH_TOP) --seed $(POPPY_SEED) --timescale $(BENCH_TIMES
 	$(BENCH_DEFINES) --threads $(POPPY_THREADS) --build-threads $(POPPY_THREADS) \
 	--cache $(abspath $(POPPY_DIR))/cache
 
-.PHONY: bench-poppy bench-poppy-one
+.PHONY: bench-four-state bench-four-state-one
 
 # Compile and run each test, four-state
-bench-poppy: $(POPPY_FILES)
+bench-four-state: $(POPPY_FILES)
 	@echo "running the bench in Poppy, seed $(POPPY_SEED)"
 	@tb/run_tests.sh $(POPPY_DIR)/logs $(BENCH_RUN_DIR) "$(TESTS)" \
 		$(POPPY) sim -f $(abspath $(POPPY_FILES)) $(POPPY_FLAGS)
 
-bench-poppy-one: $(POPPY_FILES)
+bench-four-state-one: $(POPPY_FILES)
 	@test -n "$(TEST)" || { echo "give TEST=NAME"; exit 1; }
 	@tb/run_tests.sh $(POPPY_DIR)/logs $(BENCH_RUN_DIR) "$(TEST)" \
 		$(POPPY) sim -f $(abspath $(POPPY_FILES)) $(POPPY_FLAGS)
