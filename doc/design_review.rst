@@ -94,7 +94,9 @@ a flow run that covers it. Bench runs are named by their ``+test=`` argument.
      - The tile is 64 columns at any engine count. ``ENGINES`` is 2 or 4,
        with ``8 / ENGINES`` banks an engine, so there are always eight raster
        macros.
-     - the synthesis count at two and four engines; the model at two engines
+     - the synthesis count at two and four engines; all ten bench runs at two
+       engines (``make bench-engines2``) on vectors the model writes for two
+       engines
 
 The review found these sound: the ten macros' area of 1.505 mm2 and the three
 macro columns, the pins on each edge, the SRAM read slack of about 1.2 ns, the

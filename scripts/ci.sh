@@ -12,6 +12,7 @@ placed=build/place/siarnaq_adr.placed
 step vectors make cases-check
 step function signoff run $config --only lock,design,bench,coverage,mutants --out build/signoff/ci
 step four-state make bench-four-state
+step two-engines make bench-engines2
 step synthesis make synth
 step macros python3 scripts/check_macros.py build/synth/siarnaq_adr.v
 step global-placement make gpl-check

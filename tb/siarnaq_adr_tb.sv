@@ -184,6 +184,7 @@ module siarnaq_adr_tb;
   // Load the test
   initial begin
     string folder;
+    string cases_folder;
     int probe;
 
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -196,7 +197,10 @@ module siarnaq_adr_tb;
       $display("BENCH FAIL");
       $finish;
     end
-    folder = {"tests/cases/", test_name, "/"};
+    // take the vectors from tests/cases unless +cases names another folder
+    if (!$value$plusargs("cases=%s", cases_folder))
+      cases_folder = "tests/cases";
+    folder = {cases_folder, "/", test_name, "/"};
     $display("test %s, core clock %0.3f ns, fabric clock %0.3f ns", test_name, period_ns,
              2.0 * FABRIC_HALF_NS);
 
