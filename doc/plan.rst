@@ -463,7 +463,11 @@ load-wanted flag, synchronized) and the core is alive (synchronized) and the
 acknowledge is low, the request rises. While the request is high, writes to
 the settings registers are held with wait states. When the acknowledge is seen
 high, the request falls and the ``LOAD`` bit clears. If the core's alive flag
-falls while the request is high, the request falls and ``LOAD`` stays set.
+falls while the request is high, the request falls and ``LOAD`` stays set. The
+request reaches the core's synchronizer one fabric cycle after it rises: a
+settings write taken just before the request rose completes in that cycle, and
+the copy must not see it change. A ``LOAD`` written during a hand-over is kept
+and starts the next one.
 
 Core half: in a cycle in which the synchronized request is high and the core is
 not acknowledging, it copies the fabric settings into a candidate set. It keeps
