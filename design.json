@@ -64,7 +64,9 @@
       "+test=forwarding",
       "+test=registers",
       "+test=overrun",
-      "+test=gaps"
+      "+test=gaps",
+      "+test=record_phase",
+      "+test=record_edges"
     ]
   },
   "spec": "doc/plan.rst",

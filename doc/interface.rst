@@ -199,7 +199,8 @@ Registers
      - RW
      - 11:0
      - 1024
-     - beats recorded after the trigger beat, before rounding up to a granule
+     - beats recorded after the trigger beat, before rounding up to a pair of
+       the render level
    * - 0x014
      - ``WINDOW``
      - RW
@@ -283,10 +284,13 @@ Using the block
 Render timing
 -------------
 
-A record ends at ``R = roundup(T + POST, g)`` and starts ``WINDOW`` beats
-earlier, where ``T`` is the trigger beat and ``g`` the granule of the render
-level (see the design plan). A render covers the 64 columns at positions
-``ORIGIN + (64 * TILE + c) * STEP``. It starts when the trigger beat reaches the
+A record ends at ``R = roundup(T + POST, 2^L)`` and starts ``WINDOW`` beats
+earlier, where ``T`` is the trigger beat and ``2^L`` the beats of one pair of
+the render level ``L`` (see the design plan). The record therefore moves with
+the trigger's phase by less than one column. A render covers the 64 columns at
+positions ``ORIGIN + (64 * TILE + c) * STEP``. A column that covers part of the
+record is drawn from that part, and a column that covers none of it stays
+empty. A render starts when the trigger beat reaches the
 record control, three cycles after the block sampled it, and reads while the
 builder goes on writing. With input at one beat per cycle, a render is free of
 overrun while the pre-trigger depth ``WINDOW - POST`` is at most 1,840 beats for
@@ -311,8 +315,9 @@ Requests that meet
    * - Several levels completing words in one cycle
      - Each holds its word. The finest level writes first, one level per cycle.
    * - A pair that holds the record's last beat
-     - The record's end is rounded up to a word of the render level, so the
-       word is complete and written before the mapper reads it.
+     - The record's end is rounded up to a pair of the render level, so the
+       pair is complete. The mapper's read of the word that holds it waits
+       until the word is written, and merges only the record's pairs.
    * - Two accesses to one raster word within two edges
      - The later access takes the earlier one's write data, so both hits count.
    * - Render, readout and clear on one engine

@@ -66,9 +66,13 @@ Units
        ``adr_sync``, ``adr_reset_sync``
      -
 
-``ENGINES`` is 4 or 2. The tile is 64 columns at either value and the raster
-is always eight macros. Column ``c`` belongs to engine ``c mod ENGINES`` as its
-local column ``c / ENGINES``.
+``ENGINES`` is 4 in this block. The parameter also takes 2, with the same
+64-column tile and eight raster macros, but two engines cannot meet the tile
+time: each engine then owns 32 columns and writes one word per cycle, so a
+tile of full-height spans takes at least 2,048 cycles against the bound of
+1,100 (the bench measures 2,066). The synthesized cell count therefore sizes
+the outline and never selects the engine count. Column ``c`` belongs to engine
+``c mod ENGINES`` as its local column ``c / ENGINES``.
 
 Resets and clocks
 -----------------
@@ -270,18 +274,28 @@ Level select
 
 With ``s = STEP >> 10``, the level ``L`` is 0 when ``s < 16``, otherwise
 ``min(11, floor(log2(s)) - 3)``. This is the coarsest level with
-``8 * 2^L <= STEP`` (or 0). The granule ``g`` is ``4 * 2^L`` beats for ``L``
-up to 9 and ``2^L`` beats for levels 10 and 11.
+``8 * 2^L <= STEP`` (or 0). The granule ``g`` is one pair of the level,
+``2^L`` beats.
 
 Record
 ~~~~~~
 
-The record ends at ``R = roundup(T + POST, g)``, the first granule boundary at
+The record ends at ``R = roundup(T + POST, g)``, the first pair boundary at
 or after ``T + POST``, and starts at ``R - WINDOW``. Relative to the trigger
 beat, ``end_rel = R - T`` (0 to 6,142), and in samples relative to the first
 sample of the trigger beat the record covers ``[lo_rel, hi_rel)`` with
-``lo_rel = 8 * (end_rel - WINDOW)`` (signed) and ``hi_rel = 8 * end_rel``. The
-rounding makes the last word that the render uses a complete one.
+``lo_rel = 8 * (end_rel - WINDOW)`` (signed) and ``hi_rel = 8 * end_rel``.
+
+The rounding keeps every pair that the render merges inside the record at its
+end. At the start, the pair that holds the record's first beat is merged
+whole, so when ``WINDOW`` is not a multiple of ``2^L`` a column can show up to
+``2^L - 1`` beats from before the record. The rounding moves the record by
+less than one pair, which is at most one column because a column covers at
+least one pair, so the part of the record that is shown does not depend on the
+trigger's phase against the beat counter. Rounding to a word instead would
+move the record by up to four columns and could drop most of the pre-trigger
+part. Up to level 9 the word that holds the last pair is written only when its
+fourth pair is complete, and the mapper's read waits for it.
 
 Zoom mapper
 -----------
@@ -292,11 +306,15 @@ Column positions are fixed point with 10 fraction bits and 38 bits in all
     P(c) = ORIGIN + (64 * TILE + c) * STEP        c = 0 .. 64
     q(c) = P(c) >> 10                             (signed samples)
 
-Column ``c`` is outside the record, and gets no span, when ``q(c) < lo_rel`` or
-``q(c) >= hi_rel``. Otherwise it covers samples ``q(c)`` to ``e(c)``::
+Column ``c`` covers samples ``q(c)`` to ``max(q(c), q(c+1) - 1)``. It is
+outside the record, and gets no span, when that interval misses the record,
+that is when ``q(c) >= hi_rel``, or when ``q(c) < lo_rel`` and
+``q(c+1) <= lo_rel``. Otherwise the interval is clipped to the record, and the
+column covers samples ``b(c)`` to ``e(c)``::
 
+    b(c)  = max(q(c), lo_rel)
     e(c)  = min(max(q(c), q(c+1) - 1), hi_rel - 1)
-    A0    = (8*T + q(c)) mod 2^23
+    A0    = (8*T + b(c)) mod 2^23
     A1    = (8*T + e(c)) mod 2^23
     j0    = A0 >> (3 + L)          j1 = A1 >> (3 + L)      (modulo 2^(20-L))
     w(j)  = j >> 2 for L <= 9, j for L >= 10

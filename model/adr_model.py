@@ -62,7 +62,7 @@ def render_level(step):
 
 
 def granule(level):
-    return 4 << level if level <= 9 else 1 << level
+    return 1 << level
 
 
 def signed32(value):
@@ -446,10 +446,12 @@ class AdrModel:
         elif state == COL_A:
             c = self.column
             q = self.positions[c]
-            if q < self.render_lo or q >= self.render_hi:
+            last = max(q, self.positions[c + 1] - 1)
+            if q >= self.render_hi or last < self.render_lo:
                 return self.next_column(cycle), None
-            e = min(max(q, self.positions[c + 1] - 1), self.render_hi - 1)
-            self.address_lo = (8 * self.trigger_beat + q) & 0x7F_FFFF
+            b = max(q, self.render_lo)
+            e = min(last, self.render_hi - 1)
+            self.address_lo = (8 * self.trigger_beat + b) & 0x7F_FFFF
             self.address_hi = (8 * self.trigger_beat + e) & 0x7F_FFFF
             self.mapper = COL_B
         elif state == COL_B:

@@ -997,21 +997,25 @@ def case_registers():
 
 def case_forwarding():
     case = Case("forwarding", seed=1010)
-    shape = {"trigger": None}
     span_random = random.Random(1011)
 
-    # A window of a few one-beat columns ends at column 60 on the trigger beat. A trigger
-    # on beat 3 mod 4 also brings in column 56, which delays column 60 in its engine,
-    # and a trigger on beat 0 mod 4 that follows pushes column 60 again while the first
-    # span still issues. The two trigger beats give spans whose words meet.
-    window = 5 if ENGINES == 4 else 4
-    full_phase = 3 if ENGINES == 4 else 1
+    # At level 1 a column takes one pair of two beats, and the record's end moves
+    # by one beat with the parity of the trigger beat. A trigger on beat 7 mod 8
+    # draws columns 56 to 60 (58 to 60 at two engines), one on beat 2 mod 4 only
+    # 57 to 60 (59 to 60). The extra first column is full height and holds back
+    # column 60 in their shared engine, so the next record pushes its column-60
+    # span while the first one still issues, and the shapes make them meet.
+    window = 8 if ENGINES == 4 else 4
+    full_pair = 0 if ENGINES == 4 else 4
+    shapes = [(0, 251), (248, 255), (0, 251), (244, 255)]
+    shape = {"column": shapes[0]}
 
-    # spans of one to three words, full height on every fourth beat
+    # shape beats by their slot in a level-1 word
     def data(c, value, trigger):
-        if trigger:
-            low, high = shape["trigger"]
-        elif c.taken % 4 == full_phase:
+        slot = c.taken % 8
+        if slot % 4 >= 2:
+            low, high = shape["column"]
+        elif slot in (full_pair, full_pair + 1):
             low, high = 0, 255
         else:
             low = span_random.randint(0, 240)
@@ -1022,20 +1026,23 @@ def case_forwarding():
     case.data_policy = data
     case.core_reset(20)
     case.run(100)
-    case.settings({"POST": 1, "WINDOW": window, "ORIGIN": fixed(-480), "STEP": fixed(8), "PERSIST": 0x008})
-    shapes = [(0, 219), (216, 255), (0, 219), (212, 255)]
+    case.settings({"POST": 1, "WINDOW": window, "ORIGIN": fixed(-960), "STEP": fixed(16), "PERSIST": 0x008})
+
+    # alternate long and short records
     number = 0
     for records in (8, 250):
         for _ in range(records):
             case.run_until(case.state_is(ARMED))
-            wanted = shapes[number % 4]
-            long_record = number % 2 == 0
-            while case.taken % 4 != (3 if long_record else 0):
-                case.tick()
-            shape["trigger"] = wanted
+            if number % 2 == 0:
+                while case.taken % 8 != 7:
+                    case.tick()
+            else:
+                while case.taken % 4 != 2:
+                    case.tick()
             case.trigger_pending = True
             case.run_until(lambda m: m.state != ARMED)
             number += 1
+            shape["column"] = shapes[number % 4]
         if records == 8:
             case.run_until(case.state_is(READOUT))
             case.run(90)
@@ -1053,6 +1060,284 @@ def case_forwarding():
     return case
 
 
+# record ends
+class RecordTrace:
+    def __init__(self, case, seed):
+        self.case = case
+        self.beats = []
+        self.triggers = []
+        self.post_end = -1
+        self.pairs = {}
+        self.pre = mix(sine(70, 25, 1800), noise(127, 6, seed))
+        self.post = mix(sine(185, 40, 650), noise(127, 6, seed + 1))
+        case.data_policy = self.data
+
+    # Hold the post-trigger level for 1,300 beats, longer than any record runs past
+    # its trigger, so that the post-trigger part of a record is one level.
+    def data(self, case, value, trigger):
+        if not (case.rst_n and case.rise_cycle is not None and case.cycle >= case.rise_cycle + 2):
+            return value
+        number = len(self.beats)
+        if trigger:
+            self.triggers.append(number)
+            self.post_end = number + 1300
+        shape = self.post if number < self.post_end else self.pre
+        samples = bytes(max(0, min(255, shape(8 * number + i))) for i in range(8))
+        self.beats.append(samples)
+        return int.from_bytes(samples, "little")
+
+    def pair(self, level, index):
+        key = (level, index)
+        if key not in self.pairs:
+            first = index << level
+            last = first + (1 << level)
+            if last > len(self.beats):
+                raise ModelError("%s: pair %d of level %d is not complete" % (self.case.name, index, level))
+            samples = b"".join(self.beats[first:last])
+            self.pairs[key] = (min(samples), max(samples))
+        return self.pairs[key]
+
+
+class PlannedRecord:
+    def __init__(self, settings, trigger, trace):
+        step = settings["STEP"]
+        whole = step >> 10
+        self.level = 0 if whole < 16 else min(11, whole.bit_length() - 1 - 3)
+        self.pair = 1 << self.level
+        self.trigger = trigger
+        self.settings = settings
+        self.end = -(-(trigger + settings["POST"]) // self.pair) * self.pair
+        end_rel = self.end - trigger
+        self.lo_rel = 8 * (end_rel - settings["WINDOW"])
+        self.hi_rel = 8 * end_rel
+        origin = settings["ORIGIN"] - (1 << 32) if settings["ORIGIN"] & 0x8000_0000 else settings["ORIGIN"]
+        self.starts = [(origin + (64 * settings["TILE"] + c) * step) >> 10 for c in range(65)]
+
+        # clip every column that meets the record
+        self.spans = {}
+        for c in range(64):
+            last = max(self.starts[c], self.starts[c + 1] - 1)
+            if self.starts[c] >= self.hi_rel or last < self.lo_rel:
+                continue
+            first_pair = (8 * trigger + max(self.starts[c], self.lo_rel)) >> (3 + self.level)
+            last_pair = (8 * trigger + min(last, self.hi_rel - 1)) >> (3 + self.level)
+            extremes = [trace.pair(self.level, j) for j in range(first_pair, last_pair + 1)]
+            self.spans[c] = (min(lo for lo, _ in extremes), max(hi for _, hi in extremes))
+
+
+def describe_column(counts):
+    rows = [row for row in range(256) if counts[row]]
+    if not rows:
+        return "blank"
+    text = "rows %d..%d" % (rows[0], rows[-1])
+    if len(rows) != rows[-1] - rows[0] + 1:
+        text += " with gaps"
+    if max(counts) > 1:
+        text += " counting up to %d" % max(counts)
+    return text
+
+
+def read_tile(case, start):
+    words = []
+    for line, stimulus in zip(case.expect[0][start:], case.stim[start:]):
+        if (line >> 64) & 1 and (stimulus >> 67) & 1:
+            words.append(line)
+    if len(words) != 2048:
+        raise ModelError("%s: %d link words after cycle %d, not one tile" % (case.name, len(words), start))
+    if any(((word >> 65) & 1) != (n == 2047) for n, word in enumerate(words)):
+        raise ModelError("%s: rl_last is not on word 2047 of the tile" % case.name)
+
+    # place word n in column n >> 5, rows 8j to 8j+7 with j = n mod 32
+    tile = [[0] * 256 for _ in range(64)]
+    for n, word in enumerate(words):
+        for p in range(8):
+            tile[n >> 5][8 * (n & 31) + p] = (word >> (8 * p)) & 0xFF
+    return tile
+
+
+def check_tile(case, title, tile, records):
+    for c in range(64):
+        wanted = [0] * 256
+        for record in records:
+            if c in record.spans:
+                lo, hi = record.spans[c]
+                for row in range(lo, hi + 1):
+                    wanted[row] += 1
+        if tile[c] != wanted:
+            raise ModelError("%s: %s, trigger beats %s: column %d shows %s, the plan gives %s" % (
+                case.name, title, ", ".join(str(r.trigger) for r in records), c,
+                describe_column(tile[c]), describe_column(wanted)))
+
+
+def check_phases(case, title, frames):
+    record = frames[0][0]
+    settings = record.settings
+    deepest = 8 * (settings["POST"] + record.pair - 1 - settings["WINDOW"])
+    starts = record.starts
+    required = [c for c in range(64)
+                if starts[c] < 0 and max(starts[c], starts[c + 1] - 1) >= deepest]
+    if not required:
+        raise ModelError("%s: %s shows no pre-trigger column at every phase" % (case.name, title))
+
+    # check that each phase draws one run of columns and every pre-trigger column
+    ends = []
+    for record, tile in frames:
+        drawn = [c for c in range(64) if any(tile[c])]
+        missing = [c for c in required if c not in drawn]
+        if missing:
+            raise ModelError("%s: %s, trigger beat %d: pre-trigger columns %s are blank" % (
+                case.name, title, record.trigger, missing))
+        if drawn != list(range(drawn[0], drawn[-1] + 1)):
+            raise ModelError("%s: %s, trigger beat %d: drawn columns %s have a gap" % (
+                case.name, title, record.trigger, drawn))
+        ends.append((record.trigger, drawn[0], drawn[-1]))
+
+    # check that the phases move either end by one column at most
+    for trigger_a, first_a, last_a in ends:
+        for trigger_b, first_b, last_b in ends:
+            if abs(first_a - first_b) > 1 or abs(last_a - last_b) > 1:
+                raise ModelError("%s: %s, trigger beats %d and %d draw columns %d..%d and %d..%d" % (
+                    case.name, title, trigger_a, trigger_b, first_a, last_a, first_b, last_b))
+    case.log("%s: %d phases draw columns %s" % (
+        title, len(ends), ", ".join("%d..%d" % (first, last) for _, first, last in ends)))
+
+
+def trigger_at(case, trace, modulus, residues):
+    case.run_until(case.state_is(ARMED))
+    if case.ops:
+        case.run(max(0, case.ops[-1][0] + 12 - case.cycle))
+    while case.taken % modulus not in residues:
+        case.tick()
+    wanted = case.taken
+    case.trigger_pending = True
+    case.run_until(lambda model: model.state != ARMED)
+    if case.model.state != RENDER or trace.triggers[-1] != wanted or case.model.trigger_beat != wanted:
+        raise ModelError("%s: trigger on beat %d not taken" % (case.name, wanted))
+    return wanted
+
+
+def render_frame(case, trace, title, settings, modulus, residues, records=1, following=None):
+    start = len(case.stim)
+    remaining = list(residues)
+    triggers = []
+    for _ in range(records):
+        beat = trigger_at(case, trace, modulus, remaining)
+        remaining.remove(beat % modulus)
+        triggers.append(beat)
+
+    # load the next view during the readout
+    if following is not None:
+        case.run_until(case.state_is(READOUT))
+        case.run(90)
+        case.settings(following)
+    case.finish_frame()
+
+    planned = [PlannedRecord(settings, beat, trace) for beat in triggers]
+    tile = read_tile(case, start)
+    check_tile(case, title, tile, planned)
+    case.log("%s, trigger beat %s: tile matches the plan" % (
+        title, ", ".join(str(beat) for beat in triggers)))
+    return planned, tile
+
+
+def phase_view(case, trace, title, settings, word, residues, following):
+    frames = []
+    remaining = list(residues)
+    while remaining:
+        planned, tile = render_frame(case, trace, title, settings, word, remaining,
+                                     following=following if len(remaining) == 1 else None)
+        remaining.remove(planned[0].trigger % word)
+        frames.append((planned[0], tile))
+    check_phases(case, title, frames)
+
+
+def case_record_phase():
+    case = Case("record_phase", seed=1111)
+    trace = RecordTrace(case, 1112)
+
+    # Each view triggers on a word boundary, one beat after it and inside a pair
+    # in mid-word. The word is four pairs of the view's level.
+    level8 = {"POST": 1024, "WINDOW": 2048, "ORIGIN": fixed(-12288), "STEP": fixed(2048), "TILE": 0,
+              "PERSIST": 0x301}
+    level5 = dict(level8, ORIGIN=fixed(-8192), STEP=fixed(256))
+    level3 = {"POST": 200, "WINDOW": 600, "ORIGIN": fixed(-3610.25), "STEP": fixed(100), "TILE": 0,
+              "PERSIST": 0x301}
+    mixed = dict(level3, PERSIST=0x303)
+    case.core_reset(20)
+    case.run(100)
+    case.settings(level8)
+    phase_view(case, trace, "level 8", level8, 1024, (0, 1, 600), level5)
+    phase_view(case, trace, "level 5", level5, 128, (0, 1, 75), level3)
+    phase_view(case, trace, "level 3", level3, 32, (0, 1, 19), mixed)
+
+    # mix three phases in one frame
+    render_frame(case, trace, "level 3, three records", mixed, 32, (0, 1, 19), records=3)
+    case.run(90)
+    case.read("STATUS")
+    case.read("RECORDS")
+    case.run(20)
+    return case
+
+
+def case_record_edges():
+    case = Case("record_edges", seed=1212)
+    trace = RecordTrace(case, 1213)
+    gap = {"stop": None, "open": False}
+
+    def valid(c):
+        return gap["stop"] is None or gap["open"] or c.taken < gap["stop"]
+    case.valid_policy = valid
+
+    # A trigger 1,024 beats into a level-11 pair puts the record's start 8,192
+    # samples after column 0, and the record inside column 0.
+    wide = {"POST": 1024, "WINDOW": 2048, "ORIGIN": fixed(-16384), "STEP": fixed(32768), "TILE": 0,
+            "PERSIST": 0x301}
+    start_crossing = {"POST": 300, "WINDOW": 500, "ORIGIN": fixed(-2015.8), "STEP": fixed(40.25),
+                      "TILE": 0, "PERSIST": 0x301}
+    end_crossing = {"POST": 700, "WINDOW": 2048, "ORIGIN": fixed(-10776), "STEP": fixed(16384), "TILE": 0,
+                    "PERSIST": 0x301}
+    case.core_reset(20)
+    case.run(100)
+    case.settings(wide)
+    planned, _ = render_frame(case, trace, "level 11, record inside column 0", wide, 2048, (1024,),
+                              following=start_crossing)
+    record = planned[0]
+    if record.starts[0] != record.lo_rel - 8192 or record.starts[1] < record.hi_rel:
+        raise ModelError("%s: column 0 does not hold the whole record" % case.name)
+
+    planned, _ = render_frame(case, trace, "level 2, record start inside a column", start_crossing, 16, (6,),
+                              following=end_crossing)
+    record = planned[0]
+    if not any(record.starts[c] < record.lo_rel < record.starts[c + 1] for c in range(64)):
+        raise ModelError("%s: no column crosses the record's start" % case.name)
+
+    # Stop the beats once the record's last beat is in. The render reads one
+    # level-11 pair and must finish without later beats.
+    beat = trigger_at(case, trace, 2048, (1348,))
+    start = len(case.stim)
+    end = -(-(beat + end_crossing["POST"]) // 2048) * 2048
+    gap["stop"] = end
+    case.run_until(case.state_is(READOUT), limit=3000)
+    case.run_until(case.state_is(ARMED), limit=3000)
+    if case.taken != end:
+        raise ModelError("%s: %d beats taken, the beats stop at %d" % (case.name, case.taken, end))
+    case.log("frame done with the beats stopped at beat %d" % end)
+    record = PlannedRecord(end_crossing, beat, trace)
+    if record.starts[0] != record.lo_rel + 8 or record.starts[1] < record.hi_rel:
+        raise ModelError("%s: column 1 does not start past the record's end" % case.name)
+    check_tile(case, "level 11, record end inside column 0", read_tile(case, start), [record])
+    case.log("level 11, record end inside column 0, trigger beat %d: tile matches the plan" % beat)
+
+    # read the counters while the beats are stopped
+    case.run(100)
+    case.read("BEATS")
+    case.read("RECORDS")
+    case.read("STATUS")
+    gap["open"] = True
+    case.run(200)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "core_reset": case_core_reset,
@@ -1064,6 +1349,8 @@ CASES = {
     "registers": case_registers,
     "overrun": case_overrun,
     "gaps": case_gaps,
+    "record_phase": case_record_phase,
+    "record_edges": case_record_edges,
 }
 
 

@@ -59,6 +59,7 @@ module adr_mapper #(
   logic [32:0]        origin_absolute;
   logic signed [27:0] lo_rel;
   logic signed [27:0] hi_rel;
+  logic [19:0]        record_first;
   logic [19:0]        record_last;
 
   // level constants
@@ -99,20 +100,11 @@ module adr_mapper #(
   logic       measure_pending;
   logic [7:0] step_timer;
 
-  // level-dependent granule and widths
+  // record end rounding to a pair
   logic [10:0] granule_mask;
-
-  always_comb begin
-    if (level >= 4'd10) begin
-      granule_mask = 11'h7FF >> (4'd11 - level);
-    end else begin
-      granule_mask = 11'h7FF >> (4'd9 - level);
-    end
-  end
-
-  // record end rounding
   logic [12:0] granule_pad;
 
+  assign granule_mask = 11'h7FF >> (4'd11 - level);
   assign granule_pad = (~end_sum + 13'd1) & {2'b00, granule_mask};
 
   // tile offset as four shifted adds
@@ -126,6 +118,7 @@ module adr_mapper #(
 
   // column bounds
   logic signed [27:0] sample_next;
+  logic               before_start;
   logic               outside;
   logic               single_sample;
   logic               capped;
@@ -133,7 +126,8 @@ module adr_mapper #(
   logic [19:0]        end_beat_next;
 
   assign sample_next = position_next[37:10];
-  assign outside = (sample_here < lo_rel) || (sample_here >= hi_rel);
+  assign before_start = (sample_here < lo_rel);
+  assign outside = (sample_here >= hi_rel) || (before_start && (sample_next <= lo_rel));
   assign single_sample = (sample_next == sample_here);
   assign capped = (sample_next > hi_rel);
   assign next_beat_start = (absolute_next[12:10] == 3'd0);
@@ -344,6 +338,7 @@ module adr_mapper #(
       origin_absolute <= '0;
       lo_rel <= '0;
       hi_rel <= '0;
+      record_first <= '0;
       record_last <= '0;
     end else begin
       if (state == SETUP1) begin
@@ -354,6 +349,7 @@ module adr_mapper #(
       if (state == SETUP2) begin
         lo_rel <= 28'($signed({1'b0, end_rel} - {2'b00, window})) <<< 3;
         hi_rel <= $signed({12'd0, end_rel, 3'd0});
+        record_first <= trigger + 20'(end_rel) - 20'(window);
         record_last <= trigger + 20'(end_rel) - 20'd1;
       end
     end
@@ -373,7 +369,7 @@ module adr_mapper #(
     end else if (column_step) begin
       sample_here <= sample_next;
       position_next <= position_next + $signed({12'd0, step});
-      beat_here <= absolute_next[32:13];
+      beat_here <= (sample_next < lo_rel) ? record_first : absolute_next[32:13];
       absolute_next <= absolute_next + 33'(step);
       column <= (state == SETUP3) ? 6'd0 : column + 6'd1;
     end
