@@ -94,9 +94,48 @@ a flow run that covers it. Bench runs are named by their ``+test=`` argument.
      - The tile is 64 columns at any engine count. ``ENGINES`` is 2 or 4,
        with ``8 / ENGINES`` banks an engine, so there are always eight raster
        macros.
-     - the synthesis count at two and four engines; all ten bench runs at two
+     - the synthesis count at two and four engines; every bench run at two
        engines (``make bench-engines2``) on vectors the model writes for two
        engines
+   * - R9
+     - high
+     - The record's end was rounded up to a word, four pairs, of the render
+       level. At level 8 with ``POST`` 1,024 and ``WINDOW`` 2,048, a trigger
+       on a word boundary kept 1,024 beats before the trigger and a trigger
+       one beat later kept one, so the shown pre-trigger half came and went
+       with the trigger's phase, and persistence mixed both. At level 5 up to
+       four columns were lost.
+     - The end rounds up to one pair, which moves the record by less than one
+       column. The read of the last word still waits until the word is
+       written, and merges only the record's pairs.
+     - ``record_phase``: one view at levels 3, 5 and 8 with triggers on a word
+       boundary, one beat after it and inside a word, each tile checked
+       against columns computed from the samples
+   * - R10
+     - high
+     - Only a column's first sample was tested against the record. With step
+       32,768 and column 0 starting 8,192 samples before the record, column 0
+       covered the whole record but was dropped, and the tile was blank.
+     - A column is dropped only when its whole interval misses the record.
+       Otherwise the interval is clipped to the record at both ends. The end
+       was already clipped, so no read waits for beats after the record.
+     - ``record_edges``: the blank-tile case, a finer column across the
+       record's start, and a level-11 column across its end with
+       ``smp_valid`` stopped after the record
+   * - R11
+     - medium
+     - The engine count was to be set by the synthesized cell count, taking
+       the value nearer 31,000. Counts 15% over the estimate would have chosen
+       two engines, which need at least 2,048 cycles for a full-height tile
+       against the bound of 1,100.
+     - ``ENGINES`` is 4. The cell count sizes the outline only.
+     - ``make bench-engines2``: ``tile_cycles`` 2,066 at two engines; the
+       sign-off bench at four engines: 1,055
+
+A second review covered the record's ends and the engine count. The end of a
+record that falls inside a pair at level 11, where the next pair was feared
+to hold the read for 2,048 more beats, was already clipped to the record, and
+``record_edges`` shows the render ending with ``smp_valid`` stopped.
 
 The review found these sound: the ten macros' area of 1.505 mm2 and the three
 macro columns, the pins on each edge, the SRAM read slack of about 1.2 ns, the
