@@ -63,3 +63,12 @@ run is in the file named in the first column.
      - 0
      - 0
      - 3.942, 51.9%
+   * - ``route-05.rst``
+     - 3115ef1
+     - GDS, SIGNOFF PASS, own checks PASS; record-end fix
+     - +1.284
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - 3.942, 52.0%
