@@ -106,8 +106,10 @@ a flow run that covers it. Bench runs are named by their ``+test=`` argument.
        with the trigger's phase, and persistence mixed both. At level 5 up to
        four columns were lost.
      - The end rounds up to one pair, which moves the record by less than one
-       column. The read of the last word still waits until the word is
-       written, and merges only the record's pairs.
+       column. Levels 5 to 11 write each pair as it completes, so a render at
+       those levels needs no beat after the record. Up to level 4 the read of
+       the last word waits for the word, at most 48 beats, and merges only the
+       record's pairs.
      - ``record_phase``: one view at levels 3, 5 and 8 with triggers on a word
        boundary, one beat after it and inside a word, each tile checked
        against columns computed from the samples
@@ -120,8 +122,8 @@ a flow run that covers it. Bench runs are named by their ``+test=`` argument.
        Otherwise the interval is clipped to the record at both ends. The end
        was already clipped, so no read waits for beats after the record.
      - ``record_edges``: the blank-tile case, a finer column across the
-       record's start, and a level-11 column across its end with
-       ``smp_valid`` stopped after the record
+       record's start, and columns across the record's end at levels 6, 9
+       and 11 with ``smp_valid`` stopped after the record's last beat
    * - R11
      - medium
      - The engine count was to be set by the synthesized cell count, taking
@@ -132,10 +134,12 @@ a flow run that covers it. Bench runs are named by their ``+test=`` argument.
      - ``make bench-engines2``: ``tile_cycles`` 2,066 at two engines; the
        sign-off bench at four engines: 1,055
 
-A second review covered the record's ends and the engine count. The end of a
-record that falls inside a pair at level 11, where the next pair was feared
-to hold the read for 2,048 more beats, was already clipped to the record, and
-``record_edges`` shows the render ending with ``smp_valid`` stopped.
+A second review covered the record's ends and the engine count. At the
+record's end a column was already clipped, so at level 11 no read waited for
+the pair after the record. Rounding the end to a pair (R9) would have made a
+render at levels 5 to 9 wait for the rest of the last word, up to 1,536 beats,
+so those levels now write pairs as well, which raises the writes to
+``u_mem1`` from about 0.25 to about 0.3 a beat.
 
 The review found these sound: the ten macros' area of 1.505 mm2 and the three
 macro columns, the pins on each edge, the SRAM read slack of about 1.2 ns, the

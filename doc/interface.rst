@@ -316,8 +316,10 @@ Requests that meet
      - Each holds its word. The finest level writes first, one level per cycle.
    * - A pair that holds the record's last beat
      - The record's end is rounded up to a pair of the render level, so the
-       pair is complete. The mapper's read of the word that holds it waits
-       until the word is written, and merges only the record's pairs.
+       pair is complete. From level 5 each pair is written as it completes,
+       so the render needs no beat after the record. Up to level 4 the
+       mapper's read of the word that holds the pair waits until the word is
+       written, at most 48 beats later, and merges only the record's pairs.
    * - Two accesses to one raster word within two edges
      - The later access takes the earlier one's write data, so both hits count.
    * - Render, readout and clear on one engine

@@ -151,9 +151,11 @@ Each level is a ring that holds the most recent 2,048 beats.
      - 511
      - 2
 
-For levels 0 to 9 a word ``w`` holds pairs ``4w`` to ``4w+3``. For levels 10
-and 11 the unit of writing is one pair, and the word index ``w`` is the pair
-index ``j``. Slot 3 of word 511 is never written.
+For levels 0 to 9 word ``w`` holds pairs ``4w`` to ``4w+3``. Levels 0 to 4
+write whole words. Levels 5 to 11 write each pair alone under its slot's byte
+mask, into the word that holds it (word ``j >> 2`` up to level 9), so a render
+never waits at these levels for pairs after the one it needs. Slot 3 of word
+511 is never written.
 
 Timing of the builder, where ``X`` is the cycle in which a level-0 pair is at
 the ingest output:
@@ -167,19 +169,21 @@ the ingest output:
   outputs a pair with an odd index, level ``k`` outputs the merged pair in the
   next cycle. A level-``k`` pair therefore appears ``k`` cycles after the pair
   of its last beat.
-- In the cycle in which a level of 1 to 9 outputs the pair for slot 3, or in
-  which level 10 or 11 outputs any pair, the completed word (or pair, with its
-  slot's byte mask) becomes pending at the end of that cycle.
+- In the cycle in which a level of 1 to 4 outputs the pair for slot 3, or in
+  which a level of 5 to 11 outputs any pair, the completed word (or pair, with
+  its slot's byte mask) becomes pending at the end of that cycle.
 - ``u_mem1`` arbiter: in every cycle in which some level is pending, the
   finest pending level writes and its pending flag clears at the end of the
   cycle. ``mem1_busy`` is high in every cycle in which some level is pending.
 
-A level never completes a word again before its pending word is written: level
-1 completes one every 8 beats and the arbiter serves it first.
+A level never completes a word or pair again before its pending one is
+written: level 1 completes a word every 8 beats and the arbiter serves it
+first, and the busiest pair level, level 5, completes one every 32 beats.
+``u_mem1`` takes about 0.3 writes per beat.
 
-``written_pairs`` counts, for each level, the pairs whose word has been
-written, modulo ``2^(20-k)``: 4 at each word write for levels 0 to 9, 1 at each
-write for levels 10 and 11. The count rises at the edge of the write. The
+``written_pairs`` counts, for each level, the pairs that have been written,
+modulo ``2^(20-k)``: 4 at each word write for levels 0 to 4, 1 at each write
+for levels 5 to 11. The count rises at the edge of the write. The
 pyramid shows the mapper the count of the level ``read_level``.
 
 Mapper reads. The mapper drives ``read_enable`` with ``read_select`` (0 for
@@ -294,8 +298,10 @@ less than one pair, which is at most one column because a column covers at
 least one pair, so the part of the record that is shown does not depend on the
 trigger's phase against the beat counter. Rounding to a word instead would
 move the record by up to four columns and could drop most of the pre-trigger
-part. Up to level 9 the word that holds the last pair is written only when its
-fourth pair is complete, and the mapper's read waits for it.
+part. From level 5 the last pair is written as it completes, so the render
+needs no beat after the record. Up to level 4 the word that holds the last
+pair is written only when its fourth pair is complete, at most 48 beats after
+the record, and the mapper's read waits for it.
 
 Zoom mapper
 -----------
@@ -317,22 +323,23 @@ column covers samples ``b(c)`` to ``e(c)``::
     A0    = (8*T + b(c)) mod 2^23
     A1    = (8*T + e(c)) mod 2^23
     j0    = A0 >> (3 + L)          j1 = A1 >> (3 + L)      (modulo 2^(20-L))
-    w(j)  = j >> 2 for L <= 9, j for L >= 10
+    w(j)  = j >> 2 for L <= 4, j for L >= 5
 
-The column reads words ``w(j0)`` to ``w(j1)`` in order (one or two reads up to
-level 9, up to three at levels 10 and 11). From each word it merges the pairs
-``j`` with ``j0 <= j <= j1`` that the word holds: the span's ``lo`` is the
-minimum of their minima and ``hi`` the maximum of their maxima.
+The column reads the units ``w(j0)`` to ``w(j1)`` in order, one read each. A
+unit is a word up to level 4, one or two for a column, and a pair from level
+5, up to three for a column, read from the word that holds it. From each read it merges the pairs ``j``
+with ``j0 <= j <= j1`` that the unit holds: the span's ``lo`` is the minimum
+of their minima and ``hi`` the maximum of their maxima.
 
-A read of word ``w`` waits until the word is written and the macro is free.
-With ``u = 4`` pairs per word for levels 0 to 9 and ``u = 1`` above, and the
+A read of unit ``w`` waits until the unit is written and the macro is free.
+With ``u = 4`` pairs per unit for levels 0 to 4 and ``u = 1`` above, and the
 level's ``written_pairs`` as ``wp``::
 
     d       = (wp - u*(w+1)) mod 2^(20-L)
     present = d < 2^(19-L)
     rewrite = present and d >= (2048 >> L)
 
-A read is granted in a cycle in which the word is present and its macro is not
+A read is granted in a cycle in which the unit is present and its macro is not
 busy. A granted read with ``rewrite`` sets the sticky ``overrun`` flag; the
 data is used as read. ``overrun`` clears at a load commit.
 
@@ -363,7 +370,7 @@ The mapper's cycles. ``render_start`` is in cycle ``X``.
        ``lo = 255``, ``hi = 0``
    * - READ
      - 1 or more
-     - one cycle for each granted read, the next word in the next cycle;
+     - one cycle for each granted read, the next unit in the next cycle;
        waits while the read is not granted
    * - WAIT1, WAIT2
      - 2

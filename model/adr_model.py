@@ -6,6 +6,8 @@ STATE_NAMES = ("FILL", "ARMED", "RENDER", "DRAIN", "READOUT")
 IDLE, SETUP1, SETUP2, SETUP3, COL_A, COL_B, READ, WAIT1, WAIT2, DISPATCH = range(10)
 
 LEVELS = 12
+# levels written as whole words
+WORD_LEVELS = 4
 TILE_WORDS = 2048
 FIFO_DEPTH = 8
 LOAD_WINDOW = 64
@@ -368,7 +370,7 @@ class AdrModel:
                     word[slot] = pair
                 self.mem1[address] = word
                 self.pending[level] = None
-                units = 4 if level <= 9 else 1
+                units = 4 if level <= WORD_LEVELS else 1
                 self.written_pairs[level] = (self.written_pairs[level] + units) % (1 << (20 - level))
                 break
 
@@ -388,12 +390,16 @@ class AdrModel:
             if output is None:
                 continue
             index, pair = output
-            if level <= 9:
+            if level <= WORD_LEVELS:
                 self.word_buffer[level][index & 3] = pair
                 if index & 3 == 3:
                     words = 512 >> level
                     address = 512 - (1024 >> level) + ((index >> 2) % words)
                     self.pending[level] = (address, list(enumerate(self.word_buffer[level])))
+            elif level <= 9:
+                words = 512 >> level
+                address = 512 - (1024 >> level) + ((index >> 2) % words)
+                self.pending[level] = (address, [(index & 3, pair)])
             elif level == 10:
                 self.pending[level] = (511, [(index & 1, pair)])
             else:
@@ -461,7 +467,7 @@ class AdrModel:
             j1 = (self.address_hi >> (3 + level)) % modulus
             self.pair_first = j0
             self.pair_span = (j1 - j0) % modulus
-            if level <= 9:
+            if level <= WORD_LEVELS:
                 word_modulus = modulus >> 2
                 first = j0 >> 2
                 count = ((j1 >> 2) - first) % word_modulus + 1
@@ -475,7 +481,7 @@ class AdrModel:
         elif state == READ:
             level = self.mapper_level
             word = self.read_words[self.read_index]
-            units = 4 if level <= 9 else 1
+            units = 4 if level <= WORD_LEVELS else 1
             modulus = 1 << (20 - level)
             distance = (self.written_pairs[level] - units * (word + 1)) % modulus
             present = distance < (modulus >> 1)
@@ -517,9 +523,12 @@ class AdrModel:
         if level == 0:
             data = self.mem0[word & 511]
             pairs = [(4 * word + s, data[s]) for s in range(4)]
-        elif level <= 9:
+        elif level <= WORD_LEVELS:
             data = self.mem1[512 - (1024 >> level) + (word % (512 >> level))]
             pairs = [((4 * word + s) % modulus, data[s]) for s in range(4)]
+        elif level <= 9:
+            data = self.mem1[512 - (1024 >> level) + ((word >> 2) % (512 >> level))]
+            pairs = [(word, data[word & 3])]
         elif level == 10:
             pairs = [(word, self.mem1[511][word & 1])]
         else:

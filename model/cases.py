@@ -717,6 +717,8 @@ def case_zoom():
         ("level 0, fractional step, tile 3",
          {"POST": 200, "WINDOW": 600, "ORIGIN": fixed(100.25), "STEP": fixed(3.5), "TILE": 3,
           "PERSIST": 0x101}),
+        ("level 7, fractional step, record start on screen",
+         {"POST": 1000, "WINDOW": 1800, "ORIGIN": fixed(-9000.75), "STEP": fixed(1536.25), "TILE": 0}),
     ]
     case.core_reset(20)
     case.run(100)
@@ -845,6 +847,7 @@ def case_gaps():
     case = Case("gaps", seed=808)
     case.wave = mixed_wave(81)
     gap = {"left": 0}
+    quiet = {"on": False}
 
     def valid(c):
         if gap["left"] > 0:
@@ -856,7 +859,7 @@ def case_gaps():
 
     def triggers(c):
         model = c.model
-        if model.in_reset or model.state == ARMED:
+        if quiet["on"] or model.in_reset or model.state == ARMED:
             return False
         if model.state == FILL and model.beat_count > 1900:
             return False
@@ -865,6 +868,16 @@ def case_gaps():
         if model.state == READOUT and model.next_word > 1800:
             return False
         return c.random.random() < 0.01
+
+    # Hold the stray triggers off from one snapshot age before a status read until
+    # the read is done, because an ignored trigger counts in RECORDS.
+    def quiet_read(name):
+        quiet["on"] = True
+        case.run(SNAPSHOT_AGE + 8)
+        case.read(name)
+        case.run(16)
+        quiet["on"] = False
+
     case.valid_policy = valid
     case.trigger_policy = triggers
     case.core_reset(20)
@@ -872,8 +885,8 @@ def case_gaps():
     case.run(30)
     case.trigger()
     case.run_until(case.state_is(READOUT))
-    case.run(90)
-    case.read("RECORDS")
+    case.run(20)
+    quiet_read("RECORDS")
     case.settings({"PERSIST": 0x202, "STEP": fixed(64), "ORIGIN": fixed(-3000.5), "POST": 300})
     case.finish_frame()
     case.run(100)
@@ -1098,15 +1111,20 @@ class RecordTrace:
         return self.pairs[key]
 
 
+def planned_end(settings, trigger):
+    whole = settings["STEP"] >> 10
+    level = 0 if whole < 16 else min(11, whole.bit_length() - 1 - 3)
+    pair = 1 << level
+    return level, -(-(trigger + settings["POST"]) // pair) * pair
+
+
 class PlannedRecord:
     def __init__(self, settings, trigger, trace):
         step = settings["STEP"]
-        whole = step >> 10
-        self.level = 0 if whole < 16 else min(11, whole.bit_length() - 1 - 3)
+        self.level, self.end = planned_end(settings, trigger)
         self.pair = 1 << self.level
         self.trigger = trigger
         self.settings = settings
-        self.end = -(-(trigger + settings["POST"]) // self.pair) * self.pair
         end_rel = self.end - trigger
         self.lo_rel = 8 * (end_rel - settings["WINDOW"])
         self.hi_rel = 8 * end_rel
@@ -1279,13 +1297,46 @@ def case_record_phase():
     return case
 
 
+def stopped_frame(case, trace, gap, title, settings, modulus, residue, following=None):
+    beat = trigger_at(case, trace, modulus, (residue,))
+    start = len(case.stim)
+    level, end = planned_end(settings, beat)
+    word = 4 << level
+    if level <= 9 and end % word not in (word // 4, 3 * word // 4):
+        raise ModelError("%s: %s ends at beat %d, not on an odd pair of a word" % (case.name, title, end))
+
+    # Stop the beats once the record's last beat is in. The render and the
+    # readout must finish without a later beat.
+    gap["stop"] = end
+    case.run_until(case.state_is(READOUT), limit=4000)
+    if following is not None:
+        case.run(90)
+        case.settings(following)
+    case.run_until(case.state_is(ARMED), limit=3000)
+    if case.taken != end:
+        raise ModelError("%s: %d beats taken, the beats stop at %d" % (case.name, case.taken, end))
+    case.log("frame done with the beats stopped at beat %d" % end)
+
+    record = PlannedRecord(settings, beat, trace)
+    check_tile(case, title, read_tile(case, start), [record])
+    case.log("%s, trigger beat %d: tile matches the plan" % (title, beat))
+    return record
+
+
+def end_column(case, title, record):
+    for c in range(64):
+        if record.starts[c] < record.hi_rel < record.starts[c + 1]:
+            return c
+    raise ModelError("%s: %s, no column holds the record's end" % (case.name, title))
+
+
 def case_record_edges():
     case = Case("record_edges", seed=1212)
     trace = RecordTrace(case, 1213)
-    gap = {"stop": None, "open": False}
+    gap = {"stop": None}
 
     def valid(c):
-        return gap["stop"] is None or gap["open"] or c.taken < gap["stop"]
+        return gap["stop"] is None or c.taken < gap["stop"]
     case.valid_policy = valid
 
     # A trigger 1,024 beats into a level-11 pair puts the record's start 8,192
@@ -1296,6 +1347,14 @@ def case_record_edges():
                       "TILE": 0, "PERSIST": 0x301}
     end_crossing = {"POST": 700, "WINDOW": 2048, "ORIGIN": fixed(-10776), "STEP": fixed(16384), "TILE": 0,
                     "PERSIST": 0x301}
+
+    # Triggers on beat 1,848 mod 2,048 at level 9 and on beat 100 mod 256 at
+    # level 6 end the records one pair after a word boundary and one pair before
+    # one. Whole-word writes would hold the render for three pairs and one pair.
+    end_level9 = {"POST": 700, "WINDOW": 2048, "ORIGIN": fixed(-137568), "STEP": fixed(6144), "TILE": 0,
+                  "PERSIST": 0x301}
+    end_level6 = {"POST": 300, "WINDOW": 1500, "ORIGIN": fixed(-19656), "STEP": fixed(512), "TILE": 0,
+                  "PERSIST": 0x301}
     case.core_reset(20)
     case.run(100)
     case.settings(wide)
@@ -1311,29 +1370,28 @@ def case_record_edges():
     if not any(record.starts[c] < record.lo_rel < record.starts[c + 1] for c in range(64)):
         raise ModelError("%s: no column crosses the record's start" % case.name)
 
-    # Stop the beats once the record's last beat is in. The render reads one
-    # level-11 pair and must finish without later beats.
-    beat = trigger_at(case, trace, 2048, (1348,))
-    start = len(case.stim)
-    end = -(-(beat + end_crossing["POST"]) // 2048) * 2048
-    gap["stop"] = end
-    case.run_until(case.state_is(READOUT), limit=3000)
-    case.run_until(case.state_is(ARMED), limit=3000)
-    if case.taken != end:
-        raise ModelError("%s: %d beats taken, the beats stop at %d" % (case.name, case.taken, end))
-    case.log("frame done with the beats stopped at beat %d" % end)
-    record = PlannedRecord(end_crossing, beat, trace)
+    # record ends with the beats stopped
+    title = "level 11, record end inside column 0"
+    record = stopped_frame(case, trace, gap, title, end_crossing, 2048, 1348, following=end_level9)
     if record.starts[0] != record.lo_rel + 8 or record.starts[1] < record.hi_rel:
         raise ModelError("%s: column 1 does not start past the record's end" % case.name)
-    check_tile(case, "level 11, record end inside column 0", read_tile(case, start), [record])
-    case.log("level 11, record end inside column 0, trigger beat %d: tile matches the plan" % beat)
+    gap["stop"] = None
+
+    title = "level 9, record end one pair into a word"
+    record = stopped_frame(case, trace, gap, title, end_level9, 2048, 1848, following=end_level6)
+    case.log("%s: column %d holds the end" % (title, end_column(case, title, record)))
+    gap["stop"] = None
+
+    title = "level 6, record end one pair before a word"
+    record = stopped_frame(case, trace, gap, title, end_level6, 256, 100)
+    case.log("%s: column %d holds the end" % (title, end_column(case, title, record)))
 
     # read the counters while the beats are stopped
     case.run(100)
     case.read("BEATS")
     case.read("RECORDS")
     case.read("STATUS")
-    gap["open"] = True
+    gap["stop"] = None
     case.run(200)
     return case
 

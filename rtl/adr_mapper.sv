@@ -64,6 +64,7 @@ module adr_mapper #(
 
   // level constants
   logic        coarse;
+  logic        split;
   logic [19:0] present_mask;
   logic [19:0] rewrite_mask;
   logic [17:0] word_mask;
@@ -191,12 +192,25 @@ module adr_mapper #(
   assign last_read = (word == last_word);
   assign read_enable = grant;
 
+  // Levels 5 to 9 read one pair at a time, from the word that holds it.
+  logic [17:0] word_following;
+  logic [8:0]  word_address;
+  logic [8:0]  following_address;
+
+  assign word_following = word + 18'd1;
+  assign word_address = split ? word[10:2] : word[8:0];
+  assign following_address = split ? word_following[10:2] : word_following[8:0];
+
   // slots merged from the granted word
   logic [3:0] slots;
 
   always_comb begin
-    if (coarse) begin
-      slots = (read_level == 4'd11) ? 4'b0100 : (word[0] ? 4'b0010 : 4'b0001);
+    if (read_level == 4'd11) begin
+      slots = 4'b0100;
+    end else if (read_level == 4'd10) begin
+      slots = word[0] ? 4'b0010 : 4'b0001;
+    end else if (coarse) begin
+      slots = 4'b0001 << word[1:0];
     end else begin
       for (int slot = 0; slot < 4; slot++) begin
         slots[slot] = (!first_read || slot >= first_slot) && (!last_read || slot <= last_slot);
@@ -305,6 +319,7 @@ module adr_mapper #(
       read_level <= '0;
       read_select <= 1'b0;
       coarse <= 1'b0;
+      split <= 1'b0;
       present_mask <= '0;
       rewrite_mask <= '0;
       word_mask <= '0;
@@ -315,15 +330,15 @@ module adr_mapper #(
       end_sum <= 13'(trigger_beat[10:0] & granule_mask) + 13'(post);
       read_level <= level;
       read_select <= (level != 4'd0);
-      coarse <= (level >= 4'd10);
+      coarse <= (level >= 4'd5);
+      split <= (level >= 4'd5) && (level <= 4'd9);
       present_mask <= 20'h80000 >> level;
       rewrite_mask <= 20'h7F800 >> level;
+      word_mask <= (level >= 4'd5) ? 18'(20'hFFFFF >> level) : 18'h3FFFF >> level;
       if (level >= 4'd10) begin
-        word_mask <= 18'(20'hFFFFF >> level);
         address_base <= 9'd511;
         address_mask <= 9'd0;
       end else begin
-        word_mask <= 18'h3FFFF >> level;
         address_base <= 9'(10'd512 - (11'd1024 >> level));
         address_mask <= 9'h1FF >> level;
       end
@@ -402,16 +417,16 @@ module adr_mapper #(
           last_word <= coarse ? last_pair[17:0] : last_pair[19:2];
           last_slot <= last_pair[1:0];
           first_read <= 1'b1;
-          read_address <= address_base | (word[8:0] & address_mask);
+          read_address <= address_base | (word_address & address_mask);
         end
         READ: begin
           if (grant) begin
-            word <= (word + 18'd1) & word_mask;
+            word <= word_following & word_mask;
             first_read <= 1'b0;
             needed_prior <= needed_here;
             needed_here <= needed_next;
             needed_next <= needed_next + pair_unit;
-            read_address <= address_base | ((word[8:0] + 9'd1) & address_mask);
+            read_address <= address_base | (following_address & address_mask);
           end
         end
         default: begin

@@ -72,7 +72,7 @@ module adr_pyramid_level #(
     end
   end
 
-  if (LEVEL <= 9) begin : g_word
+  if (LEVEL <= 4) begin : g_word
     localparam int WORD_BITS = 18 - LEVEL;
     localparam logic [8:0] ADDRESS_BASE = (LEVEL == 0) ? 9'd0 : 9'(512 - (1024 >> LEVEL));
 
@@ -110,11 +110,7 @@ module adr_pyramid_level #(
 
     // Take the word address from the written count, which equals the index of
     // the completed word until that word is written.
-    if (LEVEL == 9) begin : g_single_word
-      assign address = ADDRESS_BASE;
-    end else begin : g_ring
-      assign address = ADDRESS_BASE | 9'(written_words[8-LEVEL:0]);
-    end
+    assign address = ADDRESS_BASE | 9'(written_words[8-LEVEL:0]);
   end else begin : g_pair
     localparam int PAIR_BITS = 20 - LEVEL;
 
@@ -123,11 +119,21 @@ module adr_pyramid_level #(
     // Repeat the pair in every slot, since the byte mask picks its slot.
     assign complete = out_valid;
     assign staged = {3{out_max, out_min}};
-    assign address = 9'd511;
 
-    if (LEVEL == 10) begin : g_alternate
+    // The written count is the index of the completed pair until it is written.
+    if (LEVEL <= 8) begin : g_ring
+      localparam logic [8:0] ADDRESS_BASE = 9'(512 - (1024 >> LEVEL));
+
+      assign address = ADDRESS_BASE | 9'(written_count[10-LEVEL:2]);
+      assign slot_enable = 4'b0001 << written_count[1:0];
+    end else if (LEVEL == 9) begin : g_single_word
+      assign address = 9'd510;
+      assign slot_enable = 4'b0001 << written_count[1:0];
+    end else if (LEVEL == 10) begin : g_alternate
+      assign address = 9'd511;
       assign slot_enable = {2'b00, written_count[0], ~written_count[0]};
     end else begin : g_fixed
+      assign address = 9'd511;
       assign slot_enable = 4'b0100;
     end
 
