@@ -72,3 +72,12 @@ run is in the file named in the first column.
      - 0
      - 0
      - 3.942, 52.0%
+   * - ``route-06.rst``
+     - 4335e49
+     - GDS, SIGNOFF PASS, own checks PASS; pair writes at levels 5 to 9
+     - +1.256
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - 3.942, 51.4%
