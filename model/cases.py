@@ -764,11 +764,45 @@ def case_zoom():
     case.run(60)
     case.trigger()
     case.log("flat trace, level %d, trigger beat %d" % (case.model.mapper_level, case.model.trigger_beat))
+
+    # Stage the short-tile view during this readout. A load written while armed
+    # would only apply one frame later.
+    short_tile = {"POST": 0, "WINDOW": 1024, "ORIGIN": fixed(-200), "STEP": fixed(64), "TILE": 0}
+    case.run_until(case.state_is(READOUT))
+    case.run(90)
+    case.settings(short_tile)
     case.finish_frame()
     case.run(90)
     case.read("STATUS")
     case.read("RECORDS")
     case.read("TIMING")
+    case.run(20)
+
+    # Draw only columns 0 to 3. The mapper then steps through 60 outside
+    # columns after the last raster write, so render_cycles stays well short
+    # of the readout start.
+    case.trigger()
+    case.log("short tile, level %d, trigger beat %d" % (case.model.mapper_level, case.model.trigger_beat))
+    case.run_until(case.state_is(READOUT))
+    readout_after = case.cycle - case.model.timer_start
+    case.log("short tile, render_cycles %d, readout after %d cycles" % (
+        case.model.render_cycles, readout_after))
+    if case.model.render_cycles + 40 > readout_after:
+        raise ModelError("zoom: the short tile's last raster write is too close to the readout")
+    case.run(90)
+    case.read("TIMING")
+    case.settings({"TILE": 1})
+    case.finish_frame()
+
+    # tile 1 lies past the record's end and gets no span
+    case.trigger()
+    case.run_until(case.state_is(READOUT))
+    case.log("empty tile, render_cycles %d, readout after %d cycles" % (
+        case.model.render_cycles, case.cycle - case.model.timer_start))
+    case.finish_frame()
+    case.run(90)
+    case.read("TIMING")
+    case.read("RECORDS")
     case.run(20)
     return case
 
