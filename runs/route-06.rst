@@ -39,7 +39,11 @@ The sign-off command passed every check::
     raster loop: 5 paths, worst setup slack 4.270 ns
 
 The mutant check found a new survivor, ``u_record.raster_write`` stuck at 1,
-which no TIMING read told apart; a test for it followed (see the README).
+which no TIMING read told apart. Commit ``932e6f4`` added two timed frames to
+``zoom`` that catch it, and ``make signoff`` on a clean clone of that commit
+rebuilt the same layout and passed again: the record check matched every
+figure of ``runs/signoff.csv``, and the bench caught 28 of 30 mutants of the
+general draw and 20 of 20 in control logic.
 
 .. list-table::
    :header-rows: 1
