@@ -560,7 +560,8 @@ Figures of the workload
 
 A render whose record is still being taken waits for its words, so
 ``tile_cycles`` is measured with ``POST`` 0. A column's first read can also
-wait behind the builder's ``u_mem1`` writes, up to six cycles, so
+wait behind the builder's ``u_mem1`` writes, up to 12 cycles once every
+2,048 beats, when all eleven levels complete one after another, so
 ``step_cycles`` is measured at a trigger phase without such a write. At four
 engines a full-height tile needs 16 spans of 64 words in each engine.
 The first word is written 12 cycles after the trigger is captured, the engines
