@@ -107,3 +107,8 @@ max = 0
 [[goal]]
 figure = "bench_ingest_msps"
 min = 920
+
+# outline fixed at RTL freeze: die 2,500.80 x 1,576.26 um, 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3941912
