@@ -66,7 +66,8 @@
       "+test=overrun",
       "+test=gaps",
       "+test=record_phase",
-      "+test=record_edges"
+      "+test=record_edges",
+      "+test=contention"
     ]
   },
   "spec": "doc/plan.rst",

@@ -352,3 +352,10 @@ Requests that meet
    * - A core reset during a hand-over
      - The fabric withdraws the request and the core, on leaving reset, takes
        the fabric registers as they are then.
+
+Builder writes hold the first column of a render for at most 12 cycles in
+all, because ``u_mem1`` is busy for at most 12 cycles in a row, once every
+2,048 beats. With the span queues empty, ``STEP_CYCLES`` is therefore at most
+21 for a first column of one read (9 without a write) and 23 for one of three
+reads, and the ``contention`` test measures 21 with the first read at the start
+of that stretch.

@@ -154,6 +154,12 @@ class AdrModel:
         self.pending = [None] * LEVELS
         self.written_pairs = [0] * LEVELS
 
+        # u_mem1 busy stretches and the reads they hold
+        self.mem1_run = 0
+        self.mem1_longest = 0
+        self.held_reads = 0
+        self.measured_held = 0
+
         self.mapper = IDLE
         self.column = 0
         self.step_edge = 0
@@ -293,6 +299,10 @@ class AdrModel:
         mem0_busy = pair_valid and (beat & 3) == 3
         mem1_busy = any(entry is not None for entry in self.pending)
         engines_idle = all(engine.idle() for engine in self.engine)
+
+        # count the builder's stretch on u_mem1
+        self.mem1_run = self.mem1_run + 1 if mem1_busy else 0
+        self.mem1_longest = max(self.mem1_longest, self.mem1_run)
 
         # run the mapper, then the engines that hold work
         mapper_done, push = self.mapper_cycle(cycle, mem0_busy, mem1_busy)
@@ -475,6 +485,7 @@ class AdrModel:
             else:
                 self.read_words = [(j0 + i) % modulus for i in range(self.pair_span + 1)]
             self.read_index = 0
+            self.held_reads = 0
             self.span_lo = 255
             self.span_hi = 0
             self.mapper = READ
@@ -486,6 +497,8 @@ class AdrModel:
             distance = (self.written_pairs[level] - units * (word + 1)) % modulus
             present = distance < (modulus >> 1)
             busy = mem0_busy if level == 0 else mem1_busy
+            if present and busy:
+                self.held_reads += 1
             if present and not busy:
                 if distance >= (2048 >> level):
                     self.overrun = True
@@ -505,6 +518,8 @@ class AdrModel:
             target = c % self.engines
             if len(self.engine[target].queue) < 2:
                 span = (c // self.engines, self.span_lo, self.span_hi, self.measure_next, self.step_edge)
+                if self.measure_next:
+                    self.measured_held = self.held_reads
                 self.measure_next = False
                 return self.next_column(cycle), (target, span)
         return False, None

@@ -1430,6 +1430,83 @@ def case_record_edges():
     return case
 
 
+def longest_mem1_burst(beats=3 * 2048):
+    model = AdrModel(ENGINES)
+    for _ in range(3):
+        model.step(0, False, False, 0, True)
+
+    # Take the beat at the ingest output in a stretch's first cycle as its phase.
+    # Every cycle carries a beat, so the beat number moves with the cycle.
+    longest = 0
+    phases = set()
+    for _ in range(beats):
+        beat = model.beat_count
+        model.step(1, True, False, 0, True)
+        run = model.mem1_run
+        if run == 0 or run < longest:
+            continue
+        phase = (beat - run + 1) % 2048
+        if run > longest:
+            longest = run
+            phases = set()
+        phases.add(phase)
+    if longest != model.mem1_longest:
+        raise ModelError("contention: stretch count %d, the model keeps %d" % (longest, model.mem1_longest))
+    return longest, min(phases)
+
+
+def case_contention():
+    case = Case("contention", seed=1313)
+    case.wave = mixed_wave(131)
+    longest, phase = longest_mem1_burst()
+
+    # The render reads column 0 six cycles after render_start (three setup
+    # cycles, COL_A and COL_B), so trigger six beats before the longest stretch.
+    first_read = 6
+    uncontended = 9
+    wanted = (phase - first_read) % 2048
+    case.log("u_mem1 stretch of %d cycles from beat %d mod 2048, trigger on beat %d mod 2048" % (
+        longest, phase, wanted))
+
+    # Column 0 of the full-record view is one level-5 pair, read from u_mem1.
+    view = {"POST": 1024, "WINDOW": 2048, "ORIGIN": fixed(-8192), "STEP": fixed(256), "TILE": 0,
+            "PERSIST": 0x101}
+    case.core_reset(20)
+    case.run(100)
+    case.settings(view)
+    case.run_until(case.state_is(ARMED))
+    while case.taken % 2048 != wanted:
+        case.tick()
+    beat = case.taken
+    case.trigger_pending = True
+    case.run_until(lambda model: model.state != ARMED)
+    model = case.model
+    if model.state != RENDER or model.trigger_beat != beat or model.mapper_level == 0:
+        raise ModelError("contention: trigger on beat %d not taken at a u_mem1 level" % beat)
+    case.log("trigger beat %d, level %d" % (beat, model.mapper_level))
+
+    # Refuse a start that misses the longest stretch or waits for anything else.
+    case.run_until(case.state_is(READOUT))
+    case.log("first read held %d cycles, step_cycles %d, longest stretch so far %d" % (
+        model.measured_held, model.step_cycles, model.mem1_longest))
+    if model.measured_held != longest or model.mem1_longest != longest:
+        raise ModelError("contention: the first read was held %d cycles, the longest stretch is %d" % (
+            model.measured_held, longest))
+    if model.step_cycles != uncontended + longest:
+        raise ModelError("contention: step_cycles %d, not %d plus the stretch of %d" % (
+            model.step_cycles, uncontended, longest))
+
+    # figure and counters during the readout
+    case.run(80)
+    case.figure(3, 16, 0xFF)
+    case.read("TIMING")
+    case.read("RECORDS")
+    case.read("STATUS")
+    case.finish_frame()
+    case.run(20)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "core_reset": case_core_reset,
@@ -1443,6 +1520,7 @@ CASES = {
     "gaps": case_gaps,
     "record_phase": case_record_phase,
     "record_edges": case_record_edges,
+    "contention": case_contention,
 }
 
 

@@ -462,6 +462,7 @@ module siarnaq_adr_tb;
           case (data[15:8])
             8'd1: $display("FIGURE tile_cycles %0d", value);
             8'd2: $display("FIGURE step_cycles %0d", value);
+            8'd3: $display("FIGURE step_cycles_contended %0d", value);
             default: report($sformatf("FIGURE operation with unknown name %0d", data[15:8]));
           endcase
         end
