@@ -1,4 +1,4 @@
-# siarnaq_adr scan shift mode
+# siarnaq_adr scan test mode, shift and capture
 
 # core_clk
 create_clock -name core_clk -period 40.0 [get_ports core_clk]
@@ -21,9 +21,8 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Hold scan_en high, since the chains shift in every cycle of this mode.
-set_case_analysis 1 [get_ports scan_en]
 # Hold test_mode high, since the reset ports then drive the registers directly.
+# scan_en stays free, so that its rise before the shift and its fall before the capture edge are timed.
 set_case_analysis 1 [get_ports test_mode]
 
 # drivers and loads
@@ -79,13 +78,15 @@ set_input_delay {*}$fabric_edge -min 0.0 -add_delay $test_inputs
 
 # crossings between the clocks and the asynchronous reset
 
-# Settings and status cross from core_clk through two-flop synchronizers and handshakes.
+# Settings and status cross from core_clk registers through two-flop synchronizers and handshakes.
 # Bound the path to the functional core period so that the data settles before it is taken.
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+# The bound starts at the registers, since scan_en, which has a budget against each clock, reaches
+# both domains and is timed against the 40 ns period of its own clock instead.
+set_max_delay 8.695 -ignore_clock_latency -from [all_registers -clock core_clk] -to [get_clocks fabric_clk]
 # Hold has no meaning between the asynchronous clocks.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
-# Settings and status cross from fabric_clk in the same way, bounded to the functional core period.
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+# Settings and status cross from fabric_clk registers in the same way, bounded to the functional core period.
+set_max_delay 8.695 -ignore_clock_latency -from [all_registers -clock fabric_clk] -to [get_clocks core_clk]
 # Hold has no meaning between the asynchronous clocks.
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 # core_rst_n is asserted asynchronously and released through the reset synchronizer, so bound it to the functional core period.

@@ -668,9 +668,70 @@ Timing budgets
      - ``DOUT`` to its register, about 1.2 ns after the 6.6 ns clock-to-output
    * - raster loop
      - read register to port B, one cycle
+   * - ``scan_*``, ``test_mode``
+     - a quarter of the period of each clock; ``scan_en`` is timed in
+       ``shift`` against 40 ns and in the layout against the functional
+       periods
    * - placed design
      - worst setup slack at least -0.43 ns (5% of the period), with scan flops,
        clock gates, 5% OCV and uncertainty
+
+The layout reads ``constraints/flow.sdc``, which is ``func.sdc`` with
+``scan_en`` and ``test_mode`` left free. Repair then also builds the
+scan-enable network, about 4,100 pins, for the functional periods, and sees
+the shift paths and the reset bypass. Hold is repaired against the
+constraints' 50 ps at every endpoint but the SRAM inputs. Those get 0.10 ns
+more at the clock tree and 0.15 ns more at global route, as a clock
+uncertainty on the macros' clock pins, because extraction takes up to
+0.06 ns of hold from them and none elsewhere.
+
+Path exceptions
+~~~~~~~~~~~~~~~
+
+Both modes carry three pairs of exceptions, a ``set_max_delay`` of 8.695 ns
+with ``-ignore_clock_latency`` and a hold false path, on each crossing and on
+``core_rst_n``. In ``shift`` the two bounds start at the registers, so that
+``scan_en``, which has a budget against each clock, is timed against the
+40 ns period instead. The table gives the endpoints that each exception covers
+at the slow corner, as ``make exceptions-report`` counts them on the routed
+design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - ``func``
+     - ``shift``
+   * - ``core_clk`` to ``fabric_clk``, bound
+     - 105
+     - 105
+   * - ``core_clk`` to ``fabric_clk``, hold false
+     - 105
+     - 361
+   * - ``fabric_clk`` to ``core_clk``, bound
+     - 98
+     - 98
+   * - ``fabric_clk`` to ``core_clk``, hold false
+     - 98
+     - 3,911
+   * - ``core_rst_n``, bound
+     - 3
+     - 3,678
+   * - ``core_rst_n``, hold false
+     - 3
+     - 3,678
+
+In ``func``, ``core_rst_n`` reaches only the two flops of the reset
+synchronizer and the multiplexer input that ``test_mode`` turns off, since
+the timer does not pass through the synchronizer's asynchronous clear. In
+``shift`` it drives the 3,678 core registers that have a reset. The hold
+false paths in ``shift`` also take the ``scan_en`` hold checks against the
+other clock, while every register keeps its check against its own clock.
+Each crossing exception names a start clock and a different end clock, and
+the reset exception starts at a port, so none covers a path between
+registers of one clock. The report fails if it finds such a path in
+``func``. The sign-off figure ``excepted_endpoints`` is these counts summed
+over both modes (12,243).
 
 Scan and clock gating
 ---------------------
@@ -680,5 +741,6 @@ Scan is full, in eight chains: seven on ``core_clk`` and one on
 stage. Clock gates are ``sg13g2_slgcp_1`` in ``adr_clock_gate``, with the test
 enable on ``scan_en``. They gate the engines, the pyramid levels, the readout
 and the register file. ``test_mode`` lets the reset ports drive the registers
-directly. In ``shift`` both clocks run at 40 ns and ``scan_en`` and
-``test_mode`` are 1; in ``func`` both are 0.
+directly. In ``shift`` both clocks run at 40 ns, ``test_mode`` is 1 and
+``scan_en`` is left free, so that its rise before the shift and its fall before
+the capture edge are timed; in ``func`` both are 0.

@@ -2,7 +2,7 @@
 
 source flow/load.tcl
 read_db $::env(PLACE_DIR)/$::env(TOP).placed.odb
-read_sdc $::env(FUNC_SDC)
+read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 # Price clock wires as Metal4, in the middle of the layers that the router gives clocks, as the clock
 # check does.
@@ -148,7 +148,7 @@ report_cts -out_file $cts_dir/reports/cts.rpt
 # reread the constraints on the tree
 # The port budgets count from the mean clock arrival, which exists only now.
 set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
+read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
 # report the tree as built
@@ -158,10 +158,12 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # repair setup, then hold at both corners
-# Hold is repaired with a margin, since the SRAM inputs lose it first once the wires are extracted.
+# Hold into the SRAMs is repaired with a margin, since their inputs lose it once the wires are extracted.
 repair_design
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN)
+set_clock_uncertainty -hold $::env(CTS_SRAM_HOLD_UNCERTAINTY) [sram_clock_pins]
+repair_timing -hold
+unset_clock_uncertainty -hold [sram_clock_pins]
 global_connect
 
 # legalize

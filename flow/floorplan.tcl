@@ -12,7 +12,7 @@ foreach macro $macros {
 # netlist and constraints
 read_verilog $::env(NETLIST)
 link_design $::env(TOP)
-read_sdc $::env(FUNC_SDC)
+read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 
 set block [ord::get_db_block]

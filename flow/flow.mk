@@ -10,6 +10,7 @@ export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 export SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 export NETLIST ?= $(BUILD)/synth/$(TOP).v
 export FUNC_SDC ?= constraints/func.sdc
+export FLOW_SDC ?= constraints/flow.sdc
 
 # floorplan
 export FLOORPLAN_UTILIZATION := 52
@@ -40,7 +41,10 @@ export CTS_BUFFERS := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_CLUSTER_SIZE := 8
 export CTS_MAX_SKEW := 0.3
 export CTS_SETUP_MARGIN := 0.1
-export CTS_HOLD_MARGIN := 0.1
+# Hold uncertainty at the SRAM clock pins while hold is repaired: the constraints' 0.05 ns and a margin.
+# Extraction takes up to 0.06 ns of hold from the SRAM inputs, which the estimates do not show, and none
+# from other endpoints, which keep the constraints' 0.05 ns alone.
+export CTS_SRAM_HOLD_UNCERTAINTY := 0.15
 export CTS_SRAM_LEAD := 0.1
 export CTS_SRAM_DELAY_CELL := sg13g2_buf_2
 
@@ -54,7 +58,8 @@ export ROUTE_LAYER_ADJUSTMENT := Metal1 0.9 Metal2 0.65 Metal3 0.5 Metal4 0.15 M
 export ROUTE_SETUP_MARGIN := 0.05
 export ROUTE_SLEW_MARGIN := 20
 export ROUTE_CAP_MARGIN := 10
-export ROUTE_HOLD_MARGIN := 0.15
+# wider than at the tree, since the global routes still miss the SRAM inputs' loss
+export ROUTE_SRAM_HOLD_UNCERTAINTY := 0.20
 export ROUTE_DIODE := sg13g2_antennanp
 export ROUTE_ANTENNA_MARGIN := 30
 export ROUTE_FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
@@ -64,18 +69,18 @@ FLOORPLAN_SETTINGS := FLOORPLAN_UTILIZATION FLOORPLAN_TOLERANCE CORE_WIDTH \
 GPL_SETTINGS := GPL_DENSITY SCAN_CHAINS
 PLACE_SETTINGS := PLACE_SETUP_MARGIN PLACE_SLACK_TARGET
 GRT_SETTINGS := ROUTING_LAYERS ROUTE_CLOCK_LAYERS ROUTE_LAYER_ADJUSTMENT ROUTE_SETUP_MARGIN ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN \
-  ROUTE_HOLD_MARGIN ROUTE_DIODE ROUTE_ANTENNA_MARGIN
+  ROUTE_SRAM_HOLD_UNCERTAINTY ROUTE_DIODE ROUTE_ANTENNA_MARGIN
 ROUTE_SETTINGS := ROUTING_LAYERS ROUTE_CLOCK_LAYERS ROUTE_FILL_CELLS
 CTS_SETTINGS := CTS_CLOCK_GATE CTS_TRUNK_CELL CTS_TRUNK_SPACING CTS_TRUNK_LAYERS CTS_BUFFERS \
-  CTS_CLUSTER_SIZE CTS_MAX_SKEW CTS_SETUP_MARGIN CTS_HOLD_MARGIN CTS_SRAM_LEAD CTS_SRAM_DELAY_CELL
+  CTS_CLUSTER_SIZE CTS_MAX_SKEW CTS_SETUP_MARGIN CTS_SRAM_HOLD_UNCERTAINTY CTS_SRAM_LEAD CTS_SRAM_DELAY_CELL
 
-FLOORPLAN_INPUTS := $(NETLIST) $(FUNC_SDC) $(PIN_ORDER) flow/load.tcl flow/floorplan.tcl \
+FLOORPLAN_INPUTS := $(NETLIST) $(FLOW_SDC) $(FUNC_SDC) $(PIN_ORDER) flow/load.tcl flow/floorplan.tcl \
   flow/macros.tcl flow/power.tcl flow/pins.py flow/scan_swap.tcl
-GPL_INPUTS := $(FUNC_SDC) flow/load.tcl flow/gpl.tcl flow/scan_stitch.tcl
-PLACE_INPUTS := $(FUNC_SDC) flow/load.tcl flow/place.tcl flow/image.tcl
-CTS_INPUTS := $(FUNC_SDC) flow/load.tcl flow/cts.tcl $(PNR_CTS_HOOK)
-GRT_INPUTS := $(FUNC_SDC) flow/load.tcl flow/grt.tcl
-ROUTE_INPUTS := $(FUNC_SDC) flow/load.tcl flow/route.tcl $(PNR_ROUTE_HOOK)
+GPL_INPUTS := $(FLOW_SDC) $(FUNC_SDC) flow/load.tcl flow/gpl.tcl flow/scan_stitch.tcl
+PLACE_INPUTS := $(FLOW_SDC) $(FUNC_SDC) flow/load.tcl flow/place.tcl flow/image.tcl
+CTS_INPUTS := $(FLOW_SDC) $(FUNC_SDC) flow/load.tcl flow/cts.tcl $(PNR_CTS_HOOK)
+GRT_INPUTS := $(FLOW_SDC) $(FUNC_SDC) flow/load.tcl flow/grt.tcl
+ROUTE_INPUTS := $(FLOW_SDC) $(FUNC_SDC) flow/load.tcl flow/route.tcl $(PNR_ROUTE_HOOK)
 
 PLACED := $(PLACE_DIR)/$(TOP).placed
 export CTS_DIR := $(BUILD)/cts

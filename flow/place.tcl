@@ -2,7 +2,7 @@
 
 source flow/load.tcl
 read_db $::env(PLACE_DIR)/gpl.odb
-read_sdc $::env(FUNC_SDC)
+read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 set placed $::env(PLACE_DIR)/$::env(TOP).placed
 

@@ -3,7 +3,7 @@
 source flow/load.tcl
 read_db $::env(ROUTE_DIR)/grt.odb
 set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
+read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 set route_dir $::env(ROUTE_DIR)
 set reports $route_dir/reports

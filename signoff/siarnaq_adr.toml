@@ -49,6 +49,12 @@ modes = ["func"]
 reason = "the core reset port, asserted asynchronously and released through the two-flop reset synchronizer"
 
 [[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+modes = ["shift"]
+reason = "with test_mode high the reset port bypasses the synchronizer and drives every core register directly, so the tester asserts and releases it with the clocks stopped"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_cdc.core_state", "u_cdc.core_alive", "u_cdc.load_wanted", "u_cdc.settings_acknowledge", "u_cdc.settings_launch", "u_cdc.snapshot_acknowledge", "u_cdc.snapshot_request"]
 reason = "handshake requests and acknowledges, and the core's alive, load-wanted and state flags: single levels that stay put for many cycles, each through a two-flop synchronizer; the state flags are independent status bits"
