@@ -27,6 +27,7 @@ include tools/gatesim.mk
 include tools/tools.mk
 include flow/flow.mk
 include flow/handoff.mk
+include flow/models.mk
 include flow/timing_reports.mk
 
 .PHONY: ci

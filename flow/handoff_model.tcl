@@ -11,9 +11,11 @@ foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} 
   read_liberty $sram_views/${macro}_$::env(MODEL_SRAM_CORNER).lib
 }
 read_db $::env(ROUTED).odb
+# Read the parasitics first, since the port budgets take their reference register from the clock
+# arrivals when the constraints are read.
+read_spef $::env(HANDOFF_DIR)/$::env(TOP).spef
 set ::clock_tree_built 1
 read_sdc $::env(MODEL_SDC)
-read_spef $::env(HANDOFF_DIR)/$::env(TOP).spef
 
 write_timing_model -library_name $::env(TOP)_$corner -cell_name $::env(TOP) \
   $::env(HANDOFF_DIR)/$::env(TOP)_$corner.lib

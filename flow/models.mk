@@ -1,0 +1,49 @@
+# Timing models against the block's own timing
+
+MODELS_WORK ?= $(BUILD)/models
+MODELS_TABLE ?= $(HANDOFF_DIR)/models_check.tsv
+MODELS_THREADS ?= 4
+# agreement of model and own slack, in ns
+MODELS_TOLERANCE ?= 0.005
+
+# cell and SRAM views of each model corner, as the hand-off writes the models
+MODELS_CORNERS := slow typ fast
+MODELS_CELL_CORNER_slow := slow_1p08V_125C
+MODELS_SRAM_CORNER_slow := slow_1p08V_125C
+MODELS_CELL_CORNER_typ := typ_1p20V_25C
+MODELS_SRAM_CORNER_typ := typ_1p20V_25C
+MODELS_CELL_CORNER_fast := fast_1p32V_m40C
+MODELS_SRAM_CORNER_fast := fast_1p32V_m55C
+
+MODELS_FILES := $(foreach corner,$(MODELS_CORNERS),$(addprefix $(MODELS_WORK)/$(corner)/,own.txt wrapper.sdc model.txt))
+
+.PHONY: models-check
+.NOTPARALLEL: models-check
+
+# compare every corner and write the table
+models-check: $(MODELS_FILES)
+	set -o pipefail; $(PYTHON) scripts/check_models.py compare --work $(MODELS_WORK) --handoff $(HANDOFF_DIR) \
+	  --top $(TOP) --corners $(foreach corner,$(MODELS_CORNERS),$(corner)=$(MODELS_CELL_CORNER_$(corner))) \
+	  --cell-library $(PLATFORM_DIR)/lib/sg13g2_stdcell_CORNER.lib --tolerance $(MODELS_TOLERANCE) \
+	  --table $(MODELS_TABLE) 2>&1 | tee $(MODELS_WORK)/compare.log
+
+$(MODELS_WORK)/%: THREADS = $(MODELS_THREADS)
+$(MODELS_WORK)/%: PNR_LOG = $(basename $@).session.log
+
+# time the routed block, afresh on every call
+$(MODELS_WORK)/%/own.txt: FORCE
+	@rm -f $@ && mkdir -p $(@D)
+	export MODELS_SIDE=own MODELS_CORNER=$* MODELS_WORK=$(@D) MODELS_CELL_CORNER=$(MODELS_CELL_CORNER_$*) \
+	  MODELS_SRAM_CORNER=$(MODELS_SRAM_CORNER_$*); \
+	  $(PNR) scripts/check_models.tcl 2>&1 | tee $(@D)/own.log; exit $${PIPESTATUS[0]}
+
+# write the wrapper, with the port budgets moved to the model's clock pins
+$(MODELS_WORK)/%/wrapper.sdc: $(MODELS_WORK)/%/own.txt
+	@rm -f $@
+	$(PYTHON) scripts/check_models.py wrapper --netlist $(HANDOFF_DIR)/$(TOP).v --top $(TOP) --work $(@D)
+
+# time the model in the wrapper
+$(MODELS_WORK)/%/model.txt: $(MODELS_WORK)/%/wrapper.sdc
+	@rm -f $@
+	export MODELS_SIDE=model MODELS_CORNER=$* MODELS_WORK=$(@D); \
+	  $(PNR) scripts/check_models.tcl 2>&1 | tee $(@D)/model.log; exit $${PIPESTATUS[0]}
