@@ -28,6 +28,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/handoff.mk
 include flow/models.mk
+include flow/abstract.mk
 include flow/timing_reports.mk
 
 .PHONY: ci
