@@ -59,3 +59,32 @@ the repository.
    * - the bench (``make bench``)
      - one bit of one expected link word flipped
      - a mismatch at exactly that cycle and ``BENCH FAIL``
+   * - ``make exceptions-report``
+     - a copy of ``func.sdc`` with a false path from ``core_clk`` to
+       ``core_clk``
+     - ``core_clk registers -> core_clk registers: 11801 setup 11801 hold
+       INSIDE ONE CLOCK``, exit status 1
+   * - ``make models-check``
+     - a slow model with the ``rl_last`` delay tables scaled by 1.03, a
+       typical model without the ``rl_ready`` setup arc, ``func.sdc`` in place
+       of the models' constraints, a hand-off folder without the fast model
+     - ``FAIL: -86.6 ps off``, ``FAIL: no path on the model side``,
+       ``unparsed line: set_driving_cell ...``, ``FAIL ...
+       siarnaq_adr_fast.lib is missing``
+   * - ``make abstract-check``
+     - an abstract with ``ahb_haddr[0]`` moved one track east, one without
+       ``rl_last``, one with a TopMetal2 obstruction, a GDS with one label
+       moved
+     - ``FAIL ahb_haddr[0] is ... in the LEF but ... in the DEF`` and a
+       failure on each of the others
+   * - ``scripts/count_units.py``
+     - a routed DEF with one instance renamed out of every class
+     - ``count_units: no class for instance strange_cell...``, exit status 1
+   * - the ``contention`` case generator
+     - the read offset set to 5 cycles instead of 6
+     - ``ModelError: contention: the first read was held 11 cycles, the
+       longest stretch is 12``
+   * - the bench (``make bench``), ``contention``
+     - the expected ``TIMING`` word changed from 0x0015044b to 0x0014044b
+     - ``ERROR cycle 5304: read of 038 gave 0015044b, expected 0014044b``
+       and ``BENCH FAIL``

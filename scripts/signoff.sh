@@ -16,5 +16,9 @@ step clock make clock-check
 step utilization python3 scripts/check_floorplan.py $routed.def flow/flow.mk
 step macros python3 scripts/check_macros.py $routed.v
 step raster-loop python3 scripts/check_raster_loop.py build/route/reports/raster_loop.rpt
+step exceptions make exceptions-report
+step models make models-check
+step abstract make abstract-check
+step units python3 scripts/count_units.py build/synth/units.rpt $routed.def
 
 finish
