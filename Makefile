@@ -21,6 +21,7 @@ help:
 
 include model/model.mk
 include tb/bench.mk
+include tb/memory.mk
 include tb/gate.mk
 include tools/sim.mk
 include tools/gatesim.mk

@@ -88,3 +88,7 @@ the repository.
      - the expected ``TIMING`` word changed from 0x0015044b to 0x0014044b
      - ``ERROR cycle 5304: read of 038 gave 0015044b, expected 0014044b``
        and ``BENCH FAIL``
+   * - ``make memory-coverage``
+     - the summary of ``gaps`` removed and the log of ``zoom`` changed to
+       ``BENCH FAIL``
+     - ``FAIL 2 of 13 summaries unusable: gaps zoom``, exit status 1
