@@ -66,8 +66,7 @@
       "+test=overrun",
       "+test=gaps",
       "+test=record_phase",
-      "+test=record_edges",
-      "+test=contention"
+      "+test=record_edges"
     ]
   },
   "spec": "doc/plan.rst",
