@@ -74,6 +74,74 @@ tile of full-height spans takes at least 2,048 cycles against the bound of
 the outline and never selects the engine count. Column ``c`` belongs to engine
 ``c mod ENGINES`` as its local column ``c / ENGINES``.
 
+Size as built. The siarnaq-adr architecture, section Units, estimates
+31,000 cells at four engines. The block as built has 20,067 cells after
+synthesis and 26,827 placed, with scan, the clock trees, repair and hold
+buffers, as ``scripts/count_units.py`` counts them from the synthesis report
+and the routed design of run ``route-07``. These counts hold the ten SRAMs
+in their units (the sign-off's 20,057 leaves them out), but no filler or tap
+cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Estimate
+     - Synthesized
+     - Placed
+   * - Ingest
+     - 1,500
+     - 554
+     - 554
+   * - Pyramid builder
+     - 5,000
+     - 4,194
+     - 4,237
+   * - Record control
+     - 1,000
+     - 811
+     - 768
+   * - Zoom mapper
+     - 5,000
+     - 4,997
+     - 4,661
+   * - Column engines, four
+     - 14,000
+     - 4,332
+     - 5,799
+   * - Readout
+     - 2,000
+     - 2,669
+     - 2,381
+   * - Control and crossing
+     - 2,500
+     - 1,987
+     - 1,793
+   * - Top-level glue and reset synchronizer
+     -
+     - 523
+     - 392
+   * - Clock trees
+     -
+     -
+     - 748
+   * - Repair and hold buffers, antenna diodes
+     -
+     -
+     - 5,494
+   * - Total
+     - 31,000
+     - 20,067
+     - 26,827
+
+Nearly all of the difference is in the engines. Each keeps its pixels in its
+two SRAMs and needs only the span queue, one read-modify-write pipeline, the
+clear and the readout read, about 1,080 cells where 3,500 were estimated. The
+ingest needs 554 cells for its two min/max stages. ``ENGINES`` is already at
+its top value of 4, and no logic was added to reach the estimate, so the
+block stays about a third under it. The outline was sized from the routed
+cells, not from the estimate.
+
 Resets and clocks
 -----------------
 
@@ -679,11 +747,13 @@ Timing budgets
 The layout reads ``constraints/flow.sdc``, which is ``func.sdc`` with
 ``scan_en`` and ``test_mode`` left free. Repair then also builds the
 scan-enable network, about 4,100 pins, for the functional periods, and sees
-the shift paths and the reset bypass. Hold is repaired against the
-constraints' 50 ps at every endpoint but the SRAM inputs. Those get 0.10 ns
-more at the clock tree and 0.15 ns more at global route, as a clock
-uncertainty on the macros' clock pins, because extraction takes up to
-0.06 ns of hold from them and none elsewhere.
+the shift paths and the reset bypass. Hold is repaired with a margin of
+0.10 ns at the clock tree and 0.15 ns at global route beyond the constraints'
+50 ps, because extraction takes up to 0.06 ns of hold from the SRAM inputs.
+The margin holds for every endpoint. Given to the SRAM inputs alone, as a
+clock uncertainty on their clock pins, it took 888 hold buffers against 677
+on the same placement and tree (run ``route-07``), so the shift paths keep
+the margin too.
 
 Path exceptions
 ~~~~~~~~~~~~~~~

@@ -158,12 +158,10 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # repair setup, then hold at both corners
-# Hold into the SRAMs is repaired with a margin, since their inputs lose it once the wires are extracted.
+# Hold is repaired with a margin, since the SRAM inputs lose it first once the wires are extracted.
 repair_design
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
-set_clock_uncertainty -hold $::env(CTS_SRAM_HOLD_UNCERTAINTY) [sram_clock_pins]
-repair_timing -hold
-unset_clock_uncertainty -hold [sram_clock_pins]
+repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN)
 global_connect
 
 # legalize

@@ -41,10 +41,10 @@ export CTS_BUFFERS := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_CLUSTER_SIZE := 8
 export CTS_MAX_SKEW := 0.3
 export CTS_SETUP_MARGIN := 0.1
-# Hold uncertainty at the SRAM clock pins while hold is repaired: the constraints' 0.05 ns and a margin.
-# Extraction takes up to 0.06 ns of hold from the SRAM inputs, which the estimates do not show, and none
-# from other endpoints, which keep the constraints' 0.05 ns alone.
-export CTS_SRAM_HOLD_UNCERTAINTY := 0.15
+# One hold margin for every endpoint, sized for the SRAM inputs, which extraction takes up to 0.06 ns
+# of hold from. The margin on the SRAM inputs alone, as a clock uncertainty on their clock pins, took
+# 888 hold buffers against 677 on the same tree (run route-07), so the shift paths keep it too.
+export CTS_HOLD_MARGIN := 0.1
 export CTS_SRAM_LEAD := 0.1
 export CTS_SRAM_DELAY_CELL := sg13g2_buf_2
 
@@ -58,8 +58,7 @@ export ROUTE_LAYER_ADJUSTMENT := Metal1 0.9 Metal2 0.65 Metal3 0.5 Metal4 0.15 M
 export ROUTE_SETUP_MARGIN := 0.05
 export ROUTE_SLEW_MARGIN := 20
 export ROUTE_CAP_MARGIN := 10
-# wider than at the tree, since the global routes still miss the SRAM inputs' loss
-export ROUTE_SRAM_HOLD_UNCERTAINTY := 0.20
+export ROUTE_HOLD_MARGIN := 0.15
 export ROUTE_DIODE := sg13g2_antennanp
 export ROUTE_ANTENNA_MARGIN := 30
 export ROUTE_FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
@@ -69,10 +68,10 @@ FLOORPLAN_SETTINGS := FLOORPLAN_UTILIZATION FLOORPLAN_TOLERANCE CORE_WIDTH \
 GPL_SETTINGS := GPL_DENSITY SCAN_CHAINS
 PLACE_SETTINGS := PLACE_SETUP_MARGIN PLACE_SLACK_TARGET
 GRT_SETTINGS := ROUTING_LAYERS ROUTE_CLOCK_LAYERS ROUTE_LAYER_ADJUSTMENT ROUTE_SETUP_MARGIN ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN \
-  ROUTE_SRAM_HOLD_UNCERTAINTY ROUTE_DIODE ROUTE_ANTENNA_MARGIN
+  ROUTE_HOLD_MARGIN ROUTE_DIODE ROUTE_ANTENNA_MARGIN
 ROUTE_SETTINGS := ROUTING_LAYERS ROUTE_CLOCK_LAYERS ROUTE_FILL_CELLS
 CTS_SETTINGS := CTS_CLOCK_GATE CTS_TRUNK_CELL CTS_TRUNK_SPACING CTS_TRUNK_LAYERS CTS_BUFFERS \
-  CTS_CLUSTER_SIZE CTS_MAX_SKEW CTS_SETUP_MARGIN CTS_SRAM_HOLD_UNCERTAINTY CTS_SRAM_LEAD CTS_SRAM_DELAY_CELL
+  CTS_CLUSTER_SIZE CTS_MAX_SKEW CTS_SETUP_MARGIN CTS_HOLD_MARGIN CTS_SRAM_LEAD CTS_SRAM_DELAY_CELL
 
 FLOORPLAN_INPUTS := $(NETLIST) $(FLOW_SDC) $(FUNC_SDC) $(PIN_ORDER) flow/load.tcl flow/floorplan.tcl \
   flow/macros.tcl flow/power.tcl flow/pins.py flow/scan_swap.tcl

@@ -25,14 +25,12 @@ report_worst_slack -min -digits 3
 
 # repair on the global routes
 # Keep a margin on slew, since a weak cell that drives a net across a macro came out over 10%
-# slower once the route was extracted. Hold into the SRAMs keeps a margin for the same reason:
-# it lost 0.06 ns between the global and the extracted route.
+# slower once the route was extracted. The hold margin is wider than at the tree for the same
+# reason: hold into the SRAMs lost 0.06 ns between the global and the extracted route.
 global_route -start_incremental
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
-set_clock_uncertainty -hold $::env(ROUTE_SRAM_HOLD_UNCERTAINTY) [sram_clock_pins]
-repair_timing -hold
-unset_clock_uncertainty -hold [sram_clock_pins]
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 estimate_parasitics -global_routing

@@ -14,14 +14,3 @@ foreach macro $macros {
   read_liberty -corner slow $sram_views/${macro}_slow_1p08V_125C.lib
   read_liberty -corner fast $sram_views/${macro}_fast_1p32V_m55C.lib
 }
-
-# clock pins of the SRAMs
-proc sram_clock_pins {} {
-  set pins {}
-  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == input"] {
-    if {[sta::is_clock $pin]} {
-      lappend pins $pin
-    }
-  }
-  return $pins
-}
