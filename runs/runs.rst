@@ -81,3 +81,13 @@ run is in the file named in the first column.
      - 0
      - 0
      - 3.942, 51.4%
+   * - ``route-07.rst``
+     - 9da086e
+     - GDS, SIGNOFF PASS with the lock compared, own checks PASS;
+       ``scan_en`` timed, one hold margin kept
+     - +1.090
+     - 0
+     - +0.089
+     - 0
+     - 0
+     - 3.942, 51.4%
