@@ -17,22 +17,66 @@ checkout.
 
    * - View
      - File
+     - Corner
+     - Written from
    * - Layout
      - ``siarnaq_adr.gds``
+     - none
+     - the routed database, streamed with the kit's cell and SRAM layouts;
+       a text label on every port, no metal fill
    * - Abstract
      - ``siarnaq_adr.lef``
+     - none
+     - the routed database; every layer from Metal1 to TopMetal1 is one
+       obstruction over the whole block, pins included
    * - Timing models
      - ``siarnaq_adr_slow.lib``, ``siarnaq_adr_typ.lib``,
-       ``siarnaq_adr_fast.lib``, each written in a session of its own
+       ``siarnaq_adr_fast.lib``
+     - slow (1.08 V, 125 C), typical (1.20 V, 25 C), fast (1.32 V, -40 C;
+       the SRAMs' fast view is at -55 C, the kit's only one)
+     - the routed netlist with ``siarnaq_adr.spef`` and ``func.sdc`` without
+       its driving cells, one session for each corner
    * - Netlist
      - ``siarnaq_adr.v``
+     - none
+     - the routed database, with scan, the clock trees and every buffer
    * - Parasitics
-     - ``siarnaq_adr.spef``, from the kit's extraction rules, which are
+     - ``siarnaq_adr.spef``
+     - nominal
+     - the routed database, with the kit's extraction rules, which are
        nominal only
    * - Constraints
      - ``func.sdc``, ``shift.sdc``
+     - any
+     - copies of ``constraints/``
    * - Pin order
      - ``pin_order.csv``
+     - none
+     - a copy of ``flow/pin_order.csv``
+
+Figures that rest on the SRAMs' Liberty views are estimates, since the
+macros' timing is the kit's characterized model, not silicon.
+
+The timing models are written from nominal parasitics at every corner, while
+the block's own sign-off times the slow corner with 12% more capacitance and
+the fast corner with 12% less. ``make models-check`` times each model in a
+wrapper against the block's own timing with the same parasitics and
+constraints, and every port group's setup and hold slack agrees within 5 ps
+(``runs/models-01.rst``). Note these differences when you time the block from
+its models:
+
+- The clock-to-output arcs are written without the 5% derates, which the
+  setup and hold arcs of the inputs already hold. Apply your own derates to
+  the model as you do to the chip's cells.
+- ``core_rst_n`` is bounded inside the block by ``set_max_delay
+  -ignore_clock_latency``. The model's arc includes the clock arrival, so it
+  reads 0.7 to 1.7 ns better than the block's own bound.
+- ``scan_en`` and ``test_mode`` have no arcs, since the models are written
+  in ``func``, where they are held at 0, and there is no model for
+  ``shift``. ``ahb_htrans[0]`` has no arc, since the block does not read it.
+- The core clock's insertion delay is in the models'
+  ``min_clock_tree_path`` and ``max_clock_tree_path`` of ``core_clk``
+  (without derates). Balance the block's neighbours against it.
 
 Figures that rest on the SRAMs' Liberty views are estimates, since the
 macros' timing is the kit's characterized model, not silicon.
@@ -51,6 +95,16 @@ the chip's clock generator. The pin order on each edge is in
 Signals and the block's grid use Metal1 to TopMetal1. TopMetal2 is free over
 the whole block for the chip's grid.
 
+The pins lie on the technology LEF's tracks (Metal2 at 0.48 um, Metal3 at
+0.42 um), not on the tracks of the platform's stock track script, on which
+only 16 of the 241 pins fall. Build the top's tracks with the technology's
+pitches, and place the block on the row grid, in steps of 0.48 um east-west
+and 3.78 um north-south from its own core. ``make abstract-check`` reads the
+abstract into an empty top with the kit's technology LEF and places it so,
+with every pin on a track. The pins lie inside the obstruction of their own
+layer. OpenROAD's router reaches them, which was tried on three pins, one on
+each edge; another router may need the obstruction cut around each pin.
+
 Power
 -----
 
@@ -62,13 +116,21 @@ of 100 um, so your grid must cross the block at least that densely. The
 block's static drop then stays within its share of the 3% budget, and the
 chip's own drop down to TopMetal2 comes on top of it.
 
+At the workload's activity (the bench run ``workload`` at 115 MHz, the
+typical corner, ``func``) the block takes 51.4 mW, of which the ten SRAMs take
+29.1 mW and the clock trees 8.6 mW. That is 42.8 mA from the 1.2 V supply on
+average, for which the static drop is 0.4 mV (0.03%) with the feed above.
+
 Clocks and resets
 -----------------
 
 ``core_clk`` needs an insertion delay of at most 3.0 ns inside the block,
 matching its neighbours, and the block's skew is at most 0.6 ns over every
-sink. ``fabric_clk`` is asynchronous to ``core_clk``. Drive each clock port
-with at most the strength of ``sg13g2_buf_8``.
+sink. In the routed block it reaches its sinks between 1.43 ns (the SRAMs'
+clock pins) and 1.84 ns at the slow corner, 0.41 ns of skew, and its mean
+arrival at the registers is 1.74 ns. ``fabric_clk`` is asynchronous to
+``core_clk``. Drive each clock port with at most the strength of
+``sg13g2_buf_8``.
 
 Assert ``core_rst_n`` at any time. It is synchronized inside. Release
 ``fabric_rst_n`` on a rising edge of ``fabric_clk``, as the AHB convention
@@ -106,8 +168,111 @@ Test
 ----
 
 Scan is full, in eight chains, and needs no lockup latch at the top: chains 0
-to 6 are on ``core_clk`` and chain 7 on ``fabric_clk``. In shift mode drive
-both clocks at 40 ns, and ``scan_en`` and ``test_mode`` high. ``test_mode``
-lets the reset ports drive every register directly. The SRAMs are held idle
-while ``scan_en`` is high, and their BIST ports are tied off inside the
-block.
+to 6 are on ``core_clk`` and chain 7 on ``fabric_clk``. In test mode drive
+both clocks at 40 ns and ``test_mode`` high, and raise ``scan_en`` to shift
+and lower it for the capture edge. ``shift.sdc`` times both edges of
+``scan_en`` against a quarter of the 40 ns period. ``test_mode`` lets the
+reset ports drive every register directly, so assert and release them with
+the clocks stopped. The SRAMs are held idle while ``scan_en`` is high, and
+their BIST ports are tied off inside the block.
+
+Memory test
+-----------
+
+Scan tests none of the ten SRAMs. Their BIST ports are tied off and
+``scan_en`` holds every macro idle, so the arrays and the logic between a
+macro's pins and its nearest registers are tested only by functional
+patterns, with ``scan_en`` and ``test_mode`` low. You drive beats on
+``smp_*``, set the view through the registers and compare the tiles on the
+link.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Written by
+     - Read by
+   * - ``u_pyramid.u_mem0``
+     - every fourth beat, a whole word of four pairs, in ring order
+     - a render at level 0
+   * - ``u_pyramid.u_mem1``
+     - levels 1 to 4 as whole words, levels 5 to 11 one pair under its
+       slot's byte mask
+     - a render at the level that ``STEP`` selects
+   * - Raster banks, two in each engine
+     - the clear after a core reset (zero), each render (count plus one,
+       saturating at 255) and each readout (count shifted by ``DECAY``)
+     - each render's read-modify-write and each readout
+
+A pyramid read reaches the link only through the span that it merges into,
+and a raster read reaches it as a count of the tile. What a pattern can write
+is limited. A slot holds a pair whose minimum never exceeds its maximum, so a
+slot such as 0x55AA cannot be written, while all zeros, all ones and 0xAA55
+can. ``u_mem0`` is always written as a whole word. Slot 3 of ``u_mem1`` word
+511 is never written. A raster count only rises by one a record, shifts at
+readout or clears at a core reset. Every sequence walks the arrays upwards.
+
+``make memory-coverage`` builds the bench with a monitor bound into the macro
+models, runs the thirteen bench runs and merges what each macro saw. A cell
+counts as read after 0 (or 1) when a read returned that value from it after a
+write of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Addresses written, read (of 512)
+     - Data bits both ways, written and read
+     - Mask bits both ways
+     - Read after 0
+     - Read after 1
+   * - ``u_mem0``
+     - 512, 58
+     - all 64
+     - 0 of 64
+     - 5.1%
+     - 6.2%
+   * - ``u_mem1``
+     - 512, 323
+     - all 64
+     - 64 of 64
+     - 41.6%
+     - 45.0%
+   * - each raster bank
+     - 512, 512
+     - all 32
+     - 0 of 32 (tied high)
+     - 100%
+     - 40.4% to 44.1%
+
+Only two runs render at level 0, and a raster count reaches 8 or more only in
+the few columns that ``forwarding`` saturates. The bench runs are therefore a
+start for the chip's memory test, not the test itself. A one-off probe with
+fault-injecting macro models, which the repository does not keep, found that
+these runs miss stuck-at faults on ``u_mem0`` address bits 6 to 8 and on the
+slot-3 byte-mask bits of ``u_mem1`` stuck at 1.
+
+Patterns that you can add, which have not been written or measured here:
+
+- Pyramid: backgrounds of all zeros and all ones (every sample 0, then 255),
+  each followed by renders at one pair a column (``STEP`` of ``8 * 2^L``
+  samples) at every level, stepping ``TILE`` and ``ORIGIN`` until every word
+  has been shown. Level 0 needs 32 such tiles. Include records older than
+  1,024 beats at read time to reach the upper address bits.
+- Raster: full-height spans in every column (each beat holds samples 0 and
+  255) in frames of 85 records with ``DECAY`` 0, so that every count reads
+  0x55, 0xAA and 0xFF at the readouts, then a readout with ``DECAY`` 3 and a
+  frame that reads the zeros, about 270,000 core cycles in all.
+
+Nothing covers these, and the README lists them as open:
+
+- slot 3 of ``u_mem1`` word 511, which is never written or shown;
+- coupling and address-decoder faults that need a full march order, since no
+  sequence walks an array downwards or writes the complement of what it read;
+- faults that the min/max merge hides in a pyramid word that is read but not
+  shown in full;
+- the BIST ports, the delay pins (tied high), port A's write path and port
+  B's read path of the raster macros, and ``u_mem0``'s byte mask when
+  inactive;
+- timing faults of the arrays and data retention, since the patterns run at
+  the functional clock and cannot move the read margin.
