@@ -62,7 +62,7 @@ the block's own sign-off times the slow corner with 12% more capacitance and
 the fast corner with 12% less. ``make models-check`` times each model in a
 wrapper against the block's own timing with the same parasitics and
 constraints, and every port group's setup and hold slack agrees within 5 ps
-(``runs/models-01.rst``). Note these differences when you time the block from
+(run record ``models-01``). Note these differences when you time the block from
 its models:
 
 - The clock-to-output arcs are written without the 5% derates, which the
@@ -70,7 +70,7 @@ its models:
   the model as you do to the chip's cells.
 - ``core_rst_n`` is bounded inside the block by ``set_max_delay
   -ignore_clock_latency``. The model's arc includes the clock arrival, so it
-  reads 0.7 to 1.7 ns better than the block's own bound.
+  reads 0.7 to 1.6 ns better than the block's own bound.
 - ``scan_en`` and ``test_mode`` have no arcs, since the models are written
   in ``func``, where they are held at 0, and there is no model for
   ``shift``. ``ahb_htrans[0]`` has no arc, since the block does not read it.
@@ -96,14 +96,15 @@ Signals and the block's grid use Metal1 to TopMetal1. TopMetal2 is free over
 the whole block for the chip's grid.
 
 The pins lie on the technology LEF's tracks (Metal2 at 0.48 um, Metal3 at
-0.42 um), not on the tracks of the platform's stock track script, on which
-only 16 of the 241 pins fall. Build the top's tracks with the technology's
-pitches, and place the block on the row grid, in steps of 0.48 um east-west
-and 3.78 um north-south from its own core. ``make abstract-check`` reads the
-abstract into an empty top with the kit's technology LEF and places it so,
-with every pin on a track. The pins lie inside the obstruction of their own
-layer. OpenROAD's router reaches them, which was tried on three pins, one on
-each edge; another router may need the obstruction cut around each pin.
+0.42 um). The platform's stock track script sets other pitches for these two
+layers, so build the top's tracks with the technology's pitches, and place
+the block on the row grid, in steps of 0.48 um east-west and 3.78 um
+north-south from its own core. ``make abstract-check`` reads the abstract
+into an empty top with the kit's technology LEF and places it so, with every
+pin on a track. The pins lie inside the obstruction of their own layer.
+OpenROAD's router reached three pins, one on each edge, of an earlier
+abstract with the same obstructions; the final abstract was not routed to,
+and another router may need the obstruction cut around each pin.
 
 Power
 -----
