@@ -30,6 +30,7 @@ include flow/flow.mk
 include flow/handoff.mk
 include flow/models.mk
 include flow/abstract.mk
+include flow/fill.mk
 include flow/timing_reports.mk
 
 .PHONY: ci
