@@ -95,6 +95,15 @@ the chip's clock generator. The pin order on each edge is in
 Signals and the block's grid use Metal1 to TopMetal1. TopMetal2 is free over
 the whole block for the chip's grid.
 
+The block carries no metal fill. Fill Activ, Metal1 to Metal5, TopMetal1 and
+TopMetal2 over it with the kit's fill; GatPoly meets its density without
+fill. Activ fits only outside the cells, in the SRAM halos and channels and
+the die's margin, and a copy filled there with the kit's pattern reached
+35.9% against the 35% bound, so fill those areas at the kit's density. That
+copy, with Metal5 and both TopMetal layers filled over the SRAMs, which draw
+nothing above Metal4, passed the kit's density and main rules (run record
+``fill-01``).
+
 The pins lie on the technology LEF's tracks (Metal2 at 0.48 um, Metal3 at
 0.42 um). The platform's stock track script sets other pitches for these two
 layers, so build the top's tracks with the technology's pitches, and place
