@@ -32,6 +32,7 @@ include flow/models.mk
 include flow/abstract.mk
 include flow/fill.mk
 include flow/timing_reports.mk
+include eco/eco.mk
 
 .PHONY: ci
 ci:

@@ -261,6 +261,22 @@ Registers
      - 7:0
      - 0
      - loads the core has taken since its reset
+   * - 0x040
+     - ``SELFTEST``
+     - RW
+     - 0
+     - 0
+     - ``START``: write 1 to run one memory self-test. Reads 1 (``BUSY``)
+       from the write until the result is in or the test is aborted. Writing
+       0 has no effect.
+   * - 0x044
+     - ``SELFTEST_RESULT``
+     - RO
+     - 25:16, 1:0
+     - 0
+     - bit 0 ``DONE``, bit 1 ``FAIL`` (any macro failed), bits 25:16
+       ``MACRO_FAIL``, one bit for each macro in the order of the self-test's
+       macro table; cleared by a write of ``START``
 
 Unused bits read 0 and ignore writes. The settings registers (``POST`` to
 ``PERSIST``) hold what you wrote, whether or not the core has taken it. The
@@ -268,6 +284,156 @@ read-only registers from ``BEATS`` on show the core's values as a snapshot that
 is at most about 40 core cycles old, and 0 after a fabric reset until the next
 snapshot arrives. During a core reset they hold their last values and
 ``CORE_READY`` is 0.
+
+Memory self-test
+----------------
+
+The self-test runs March C- on the ten SRAMs at once, at the core clock,
+through the macros' own BIST ports. It writes and reads every word of every
+macro, first with a solid background and then with a checkerboard, and
+compares each read with the word that the march expects.
+
+Running a test
+~~~~~~~~~~~~~~
+
+1. Write ``SELFTEST`` = 1. ``SELFTEST`` reads 1 from the next cycle on, and
+   ``SELFTEST_RESULT`` reads 0.
+2. The core finishes the tile that is on the link, if any. From the moment
+   it sees the request, no render and no readout begins.
+3. The core then holds all of its logic but the self-test in reset and runs
+   the march. This takes 10,240 core cycles, 89 us at 115 MHz.
+4. The core leaves the hold as it leaves a core reset. It clears the raster,
+   takes the settings that stand in the fabric registers, and arms after
+   2,048 beats.
+5. ``SELFTEST_RESULT.DONE`` rises and ``SELFTEST`` reads 0 within a few
+   fabric cycles of the end of the march. ``FAIL`` and ``MACRO_FAIL`` then
+   hold the result until the next write of ``START`` or a fabric reset.
+
+From the write of ``START`` to the first read that shows ``DONE`` takes at
+most 10,500 core cycles when no tile is on the link.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``MACRO_FAIL`` bit
+     - Macro
+   * - 16
+     - ``u_pyramid.u_mem0``
+   * - 17
+     - ``u_pyramid.u_mem1``
+   * - 18 + ``BANKS`` x e + b
+     - ``g_engine[e].u_engine.u_bank<b>``, where ``BANKS`` is 8 / ``ENGINES``
+       (two banks an engine at four engines, four at two)
+
+A macro's bit is set when any read of the march returned a word other than
+the one expected. ``FAIL`` is the OR of the ten bits. A result with ``DONE``
+low means that no test has finished since the last write of ``START``.
+
+The march
+~~~~~~~~~
+
+The march has six elements, applied to addresses 0 to 511 in the order
+given. Each operation takes one cycle, and every macro does the same
+operation on the same address in the same cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Element
+     - Order
+     - Operations at each address
+   * - 1
+     - up
+     - write 0
+   * - 2
+     - up
+     - read 0, write 1
+   * - 3
+     - up
+     - read 1, write 0
+   * - 4
+     - down
+     - read 0, write 1
+   * - 5
+     - down
+     - read 1, write 0
+   * - 6
+     - up
+     - read 0
+
+The march runs twice, first with the solid background and then with the
+checkerboard. Data value ``v`` is the word with every bit equal to ``v`` in
+the solid background. In the checkerboard, bit ``i`` of the word at address
+``a`` is ``v`` XOR (``i`` mod 2) XOR the parity of ``a`` (the XOR of its nine
+bits). Every write is a whole word.
+
+A raster macro is written through port B and read through port A, as in
+function, so a read and a write are never on one address in one edge. A
+pyramid macro uses its one port.
+
+What the ports do
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - While the core waits for the link
+     - During the hold and the march
+   * - ``smp_*``
+     - beats are taken
+     - ignored, as in a core reset; the 2,048 beats before the first arm
+       count from the end of the hold
+   * - ``rl_*``
+     - a tile already on the link runs until its last word moves; no tile
+       starts
+     - ``rl_valid`` and ``rl_last`` low
+   * - AHB-Lite
+     - every register as usual
+     - every register as usual; ``STATUS`` and the core's counters read as
+       during a core reset, and ``LOAD`` waits for the end of the hold
+   * - ``scan_*``, ``test_mode``
+     - hold low
+     - hold low
+
+With ``test_mode`` high the hold and the macros' BIST enables are forced
+off, so scan sees the design without the self-test, plus the self-test's
+registers in the chains.
+
+After the test the core's counters (``BEATS``, ``RECORDS``, ``TIMING``,
+``LOADS``) start again from 0, as after a core reset.
+
+Resets
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Phase
+     - Outcome
+   * - Core
+     - before the core has taken the request
+     - The fabric withdraws the request. ``SELFTEST`` reads 0,
+       ``SELFTEST_RESULT`` reads 0, and no test runs.
+   * - Core
+     - waiting for the link, or during the march
+     - The test is aborted. ``SELFTEST`` reads 0 and ``SELFTEST_RESULT``
+       reads 0 once the fabric has seen the reset. The core starts as after
+       any core reset, with no new march.
+   * - Core
+     - after a test
+     - ``SELFTEST_RESULT`` keeps the result, and no new march starts.
+   * - Fabric
+     - any
+     - ``SELFTEST`` and ``SELFTEST_RESULT`` read 0 from the reset on, and the
+       result of a march in progress is never shown. A march that the core
+       has already taken runs to its end, and the core then restarts as usual.
+
+The self-test's own registers in the core are reset only by ``core_rst_n``,
+never by the hold. A core reset never starts a test. The core takes a
+request only on a rise of it that follows a low level seen since the core's
+reset ended.
 
 Using the block
 ---------------
@@ -352,6 +518,24 @@ Requests that meet
    * - A core reset during a hand-over
      - The fabric withdraws the request and the core, on leaving reset, takes
        the fabric registers as they are then.
+   * - ``START`` written during a render
+     - No readout of that frame starts. The hold rises at once and the render
+       is abandoned. Its counts are cleared with the raster after the test.
+   * - ``START`` written while the link is stalled in mid-tile
+     - The tile goes on. The hold rises once the word with ``rl_last`` has
+       moved, and ``SELFTEST`` reads 1 throughout.
+   * - ``START`` written while a load is handed over
+     - The hold ends the hand-over as a core reset would. On leaving the hold
+       the core takes the fabric registers as they are then, and ``LOAD``
+       stays set until it does.
+   * - ``START`` written while ``SELFTEST`` reads 1
+     - Ignored, with an OKAY response. The running test goes on and is the
+       only one.
+   * - ``START`` written after a finished test
+     - The result is cleared and a new test runs.
+   * - ``START`` written during a core reset
+     - The request is withdrawn as in the reset table above, and no test
+       runs.
 
 Builder writes hold the first column of a render for at most 12 cycles in
 all, because ``u_mem1`` is busy for at most 12 cycles in a row, once every
