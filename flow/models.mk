@@ -15,15 +15,27 @@ MODELS_SRAM_CORNER_typ := typ_1p20V_25C
 MODELS_CELL_CORNER_fast := fast_1p32V_m40C
 MODELS_SRAM_CORNER_fast := fast_1p32V_m55C
 
-MODELS_FILES := $(foreach corner,$(MODELS_CORNERS),$(addprefix $(MODELS_WORK)/$(corner)/,own.txt wrapper.sdc model.txt))
+# constraints and model of each mode, CORNER standing for the corner
+MODELS_MODES := func shift
+MODELS_SDC_func := $(HANDOFF_DIR)/model.sdc
+MODELS_SDC_shift := $(HANDOFF_DIR)/model_shift.sdc
+MODELS_LIB_func := $(HANDOFF_DIR)/$(TOP)_CORNER.lib
+MODELS_LIB_shift := $(HANDOFF_DIR)/$(TOP)_shift_CORNER.lib
+
+# Each mode and corner is timed in MODE/CORNER under the work folder.
+MODELS_RUNS := $(foreach mode,$(MODELS_MODES),$(addprefix $(mode)/,$(MODELS_CORNERS)))
+MODELS_FILES := $(foreach run,$(MODELS_RUNS),$(addprefix $(MODELS_WORK)/$(run)/,own.txt wrapper.sdc model.txt))
+run_mode = $(firstword $(subst /, ,$*))
+run_corner = $(lastword $(subst /, ,$*))
 
 .PHONY: models-check
 .NOTPARALLEL: models-check
 
-# compare every corner and write the table
+# compare every mode and corner and write the table
 models-check: $(MODELS_FILES)
-	set -o pipefail; $(PYTHON) scripts/check_models.py compare --work $(MODELS_WORK) --handoff $(HANDOFF_DIR) \
-	  --top $(TOP) --corners $(foreach corner,$(MODELS_CORNERS),$(corner)=$(MODELS_CELL_CORNER_$(corner))) \
+	set -o pipefail; $(PYTHON) scripts/check_models.py compare --work $(MODELS_WORK) --top $(TOP) \
+	  --modes $(foreach mode,$(MODELS_MODES),$(mode)=$(MODELS_LIB_$(mode))) \
+	  --corners $(foreach corner,$(MODELS_CORNERS),$(corner)=$(MODELS_CELL_CORNER_$(corner))) \
 	  --cell-library $(PLATFORM_DIR)/lib/sg13g2_stdcell_CORNER.lib --tolerance $(MODELS_TOLERANCE) \
 	  --table $(MODELS_TABLE) 2>&1 | tee $(MODELS_WORK)/compare.log
 
@@ -33,8 +45,9 @@ $(MODELS_WORK)/%: PNR_LOG = $(basename $@).session.log
 # time the routed block, afresh on every call
 $(MODELS_WORK)/%/own.txt: FORCE
 	@rm -f $@ && mkdir -p $(@D)
-	export MODELS_SIDE=own MODELS_CORNER=$* MODELS_WORK=$(@D) MODELS_CELL_CORNER=$(MODELS_CELL_CORNER_$*) \
-	  MODELS_SRAM_CORNER=$(MODELS_SRAM_CORNER_$*); \
+	export MODELS_SIDE=own MODELS_MODE=$(run_mode) MODELS_CORNER=$(run_corner) MODELS_WORK=$(@D) \
+	  MODELS_SDC=$(MODELS_SDC_$(run_mode)) MODELS_CELL_CORNER=$(MODELS_CELL_CORNER_$(run_corner)) \
+	  MODELS_SRAM_CORNER=$(MODELS_SRAM_CORNER_$(run_corner)); \
 	  $(PNR) scripts/check_models.tcl 2>&1 | tee $(@D)/own.log; exit $${PIPESTATUS[0]}
 
 # write the wrapper, with the port budgets moved to the model's clock pins
@@ -45,5 +58,6 @@ $(MODELS_WORK)/%/wrapper.sdc: $(MODELS_WORK)/%/own.txt
 # time the model in the wrapper
 $(MODELS_WORK)/%/model.txt: $(MODELS_WORK)/%/wrapper.sdc
 	@rm -f $@
-	export MODELS_SIDE=model MODELS_CORNER=$* MODELS_WORK=$(@D); \
+	export MODELS_SIDE=model MODELS_MODE=$(run_mode) MODELS_CORNER=$(run_corner) MODELS_WORK=$(@D) \
+	  MODELS_LIB=$(subst CORNER,$(run_corner),$(MODELS_LIB_$(run_mode))); \
 	  $(PNR) scripts/check_models.tcl 2>&1 | tee $(@D)/model.log; exit $${PIPESTATUS[0]}

@@ -407,6 +407,31 @@ def read_layer_map(technology):
     return path, layers
 
 
+def read_spacings(path, names):
+    """Minimum spacing of each routing layer in nm, the first entry of its spacing table or its SPACING."""
+    with open(path) as handle:
+        text = "\n".join(line.split("#", 1)[0] for line in handle)
+    spacings = {}
+    for match in re.finditer(r"^\s*LAYER\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", text, re.M | re.S):
+        name, body = match.groups()
+        if name not in names:
+            continue
+        table = re.search(r"\bSPACINGTABLE\s+PARALLELRUNLENGTH\s+[^;]*?\bWIDTH\s+(\S+)\s+(\S+)", body)
+        plain = re.search(r"^\s*SPACING\s+(\S+)\s*;", body, re.M)
+        if table and Decimal(table.group(1)) != 0:
+            raise ParseError(f"{path}: the spacing table of {name} does not begin at width 0")
+        value = table.group(2) if table else plain.group(1) if plain else None
+        if value is not None:
+            try:
+                spacings[name] = int(Decimal(value) * NM_PER_UM)
+            except InvalidOperation:
+                raise ParseError(f"{path}: the spacing of {name} is not a number: {value}")
+    missing = [name for name in names if name not in spacings]
+    if missing:
+        raise ParseError(f"{path}: no spacing rule for {', '.join(missing)}")
+    return spacings
+
+
 def only_layer(layers, key):
     found = layers.get(key, [])
     if len(found) != 1:
@@ -455,8 +480,9 @@ def read_views(arguments):
 
     # find the kit's pin and text layers
     map_path, layer_map = read_layer_map(arguments.technology)
-    layers = {"pin": {}, "label": {}, "free": set()}
+    layers = {"pin": {}, "label": {}, "drawing": {}, "free": set()}
     for name in ROUTING_LAYERS:
+        layers["drawing"][name] = only_layer(layer_map, (name, "NET"))
         # Take the pin datatype that nets do not use, because the map sends pins to the drawing datatype too.
         own = [pair for pair in layer_map.get((name, "PIN"), []) if pair not in layer_map.get((name, "NET"), [])]
         if len(own) != 1:
@@ -480,7 +506,12 @@ def read_views(arguments):
     if abs(layout.dbu * NM_PER_UM - 1) > 1e-9:
         raise ParseError(f"{arguments.gds}: the database unit is {layout.dbu} um, not 1 nm")
     print(f"check_abstract: GDS {arguments.gds}: top cell {tops[0].name}, {layout.cells()} cells")
-    return macro, design, order, layers, layout
+
+    # read the spacing rules
+    spacings = read_spacings(arguments.tech_lef, ROUTING_LAYERS)
+    print(f"check_abstract: technology LEF {arguments.tech_lef}: minimum spacing of "
+          + ", ".join(f"{name} {um(gap)} um" for name, gap in spacings.items()))
+    return macro, design, order, layers, layout, spacings
 
 
 def main():
@@ -490,17 +521,19 @@ def main():
     parser.add_argument("--gds", required=True)
     parser.add_argument("--pin-order", required=True)
     parser.add_argument("--technology", required=True, help="KLayout technology (.lyt) that names the layer map")
+    parser.add_argument("--tech-lef", required=True, help="technology LEF with the layers' spacing rules")
     arguments = parser.parse_args()
     check = Checker()
 
     # read every view
-    paths = [arguments.lef, arguments.def_file, arguments.gds, arguments.pin_order, arguments.technology]
+    paths = [arguments.lef, arguments.def_file, arguments.gds, arguments.pin_order, arguments.technology,
+             arguments.tech_lef]
     missing = [path for path in paths if not os.path.isfile(path)]
     if missing:
         print(f"check_abstract: FAIL missing {', '.join(missing)}")
         return 1
     try:
-        macro, design, order, layers, layout = read_views(arguments)
+        macro, design, order, layers, layout, spacings = read_views(arguments)
     except (OSError, ParseError, ElementTree.ParseError, RuntimeError, IndexError, ValueError) as error:
         print(f"check_abstract: FAIL cannot read {error}")
         return 1
@@ -644,15 +677,54 @@ def main():
     covered = [name for name in ROUTING_LAYERS if (region([core]) - blocked[name]).is_empty()]
     for name in sorted(set(ROUTING_LAYERS) - set(covered)):
         check(False, f"the {name} obstructions leave part of the core open")
-    whole_die = [name for name in ROUTING_LAYERS if (region([(0, 0, width, height)]) - blocked[name]).is_empty()]
     other = sorted({layer for layer, _ in obstructions} - set(ROUTING_LAYERS))
     check(not other, f"obstructions on {other}, outside {ROUTING_LAYERS[0]} to {ROUTING_LAYERS[-1]}")
-    under = sum(1 for pin in lef_signals.values()
-                if any(not (region([shape]) & blocked.get(layer, db.Region())).is_empty()
-                       for layer, shape in from_lef(pin.shapes)))
     print(f"check_abstract: obstructions: {len(covered)} of {len(ROUTING_LAYERS)} layers cover the core "
-          f"({um(core[0])}, {um(core[1])}) to ({um(core[2])}, {um(core[3])}), {len(whole_die)} the whole die; "
-          f"{under} signal pins lie under an obstruction of their own layer")
+          f"({um(core[0])}, {um(core[1])}) to ({um(core[2])}, {um(core[3])})")
+
+    # Each signal pin must be clear of its own layer's obstruction, out to the die's edge, by the
+    # layer's minimum spacing, the cut must hold no metal of another wire, and the obstruction must
+    # cover the rest.
+    clearances = {name: db.Region() for name in ROUTING_LAYERS}
+    drawn = {name: layout.find_layer(*layers["drawing"][name]) for name in ROUTING_LAYERS}
+    used = {}
+    cleared = 0
+    uncovered = 0
+    for name, pin in sorted(lef_signals.items()):
+        shapes = from_lef(pin.shapes)
+        if len(shapes) != 1 or shapes[0][0] not in ROUTING_LAYERS:
+            check(False, f"{name} is not one shape on a routing layer, so its clearance is unknown")
+            continue
+        layer, (x1, y1, x2, y2) = shapes[0]
+        edge = edge_of((x1, y1, x2, y2), width, height)
+        if not check(edge in EDGES, f"{name} lies on the die's edges '{edge}', not on exactly one"):
+            continue
+        gap = spacings[layer]
+        used[layer] = gap
+        clearance = [max(0, x1 - gap), max(0, y1 - gap), min(width, x2 + gap), min(height, y2 + gap)]
+        reach = {"west": (0, 0), "east": (2, width), "south": (1, 0), "north": (3, height)}[edge]
+        clearance[reach[0]] = reach[1]
+        clearances[layer].insert(db.Box(*clearance))
+        inside = region([clearance]) & blocked[layer]
+        if check(inside.is_empty(), f"the {layer} obstruction reaches within {um(gap)} um of {name} or its way "
+                                    f"out to the {edge} edge, such as {inside.bbox()}"):
+            cleared += 1
+        cut = db.Box(*clearance).moved(die_x, die_y)
+        pin_box = db.Region(db.Box(x1, y1, x2, y2).moved(die_x, die_y))
+        metal = db.Region() if drawn[layer] is None else db.Region(top.begin_shapes_rec_touching(drawn[layer], cut))
+        strays = ((metal & db.Region(cut)).merged()).not_interacting(pin_box)
+        uncovered += not check(strays.is_empty(), f"the cut of {name} uncovers {layer} of another wire in the GDS, "
+                                                  f"such as {strays.bbox()}")
+    whole = {}
+    for name in ROUTING_LAYERS:
+        open_area = region([(0, 0, width, height)]) - blocked[name] - clearances[name].merged()
+        whole[name] = check(open_area.is_empty(), f"the {name} obstructions leave {open_area.area() / 1e6:.3f} um2 "
+                                                  f"open away from the pins, such as {open_area.bbox()}")
+    print(f"check_abstract: pin clearances: {cleared} of {len(lef_signals)} signal pins clear of their own layer's "
+          f"obstruction out to the die's edge, by "
+          + ", ".join(f"{um(gap)} um on {layer}" for layer, gap in sorted(used.items()))
+          + f"; {uncovered} cuts with metal of another wire in the GDS; {sum(whole.values())} of "
+          f"{len(ROUTING_LAYERS)} layers blocked everywhere else")
 
     # check that nothing is on the chip's layers above
     lef_layers = {layer for pin in macro["pins"].values() for layer, _ in pin.shapes}

@@ -10,11 +10,16 @@ GROUPS = ["smp_in", "rl_ready", "rl_out", "ahb_in", "ahb_out", "fabric_rst_n", "
 CHECKS = ["setup", "hold"]
 CLOCKS = ["core_clk", "fabric_clk"]
 
-# checks that neither side may time
+# checks that neither side may time, in each mode
 UNTIMED = {
-    ("core_rst_n", "hold"): "false path for hold",
-    ("scan_en/test_mode", "setup"): "held at 0 by case analysis",
-    ("scan_en/test_mode", "hold"): "held at 0 by case analysis",
+    "func": {
+        ("core_rst_n", "hold"): "false path for hold",
+        ("scan_en/test_mode", "setup"): "held at 0 by case analysis",
+        ("scan_en/test_mode", "hold"): "held at 0 by case analysis",
+    },
+    "shift": {
+        ("core_rst_n", "hold"): "false path for hold",
+    },
 }
 
 # checks whose model arc counts the capture clock arrival
@@ -25,6 +30,8 @@ FIELDS = {"slack": 6, "signoff": 6, "counted": 6, "reference": 5, "clock": 7}
 PASSED = {"create_clock", "set_clock_uncertainty", "set_propagated_clock", "set_max_delay",
           "set_false_path", "set_load", "set_case_analysis", "set_timing_derate"}
 INNER_OBJECT = re.compile(r"\[get_(pins|cells|nets)\b")
+EXCEPTIONS = {"set_max_delay", "set_false_path"}
+CELL_OBJECT = re.compile(r"\[get_cells \{[^{}]*\}\]")
 
 
 class Failure(Exception):
@@ -173,9 +180,21 @@ def translate_delay(words, arrivals, source):
     return f"{command} {value:.4f} {' '.join(options)}"
 
 
+# An exception that starts at registers inside the block has no object in the wrapper. It is left
+# out there, so a port path that it bounds on the own side shows as a difference.
+def from_inside(words):
+    if words[0] not in EXCEPTIONS or "-from" not in words[:-1]:
+        return False
+    start = words[words.index("-from") + 1]
+    rest = " ".join(word for word in words if word != start)
+    only_cells = CELL_OBJECT.search(start) and re.sub(r"\s+", "", CELL_OBJECT.sub("", start)) in ("", "[list]")
+    return bool(only_cells) and not INNER_OBJECT.search(rest)
+
+
 def write_constraints(own_sdc, arrivals, path):
     text = read_text(own_sdc).replace("\\\n", " ")
     lines = [f"# written by scripts/check_models.py from {own_sdc}"]
+    inside = 0
     for number, line in enumerate(text.splitlines(), 1):
         stripped = line.strip()
         if not stripped or stripped.startswith("#"):
@@ -188,11 +207,15 @@ def write_constraints(own_sdc, arrivals, path):
             lines.append(translate_delay(words, arrivals, source))
         elif words[0] in PASSED and not INNER_OBJECT.search(stripped):
             lines.append(" ".join(words))
+        elif from_inside(words):
+            inside += 1
         else:
             raise Failure(f"{source}: unparsed line: {stripped}")
+    if inside:
+        lines.append(f"# {inside} exceptions from registers inside the block left out")
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    return len(lines) - 1
+    return len(lines) - 1 - bool(inside), inside
 
 
 # read the clock tree paths of the model
@@ -273,7 +296,7 @@ class Comparison:
         self.rows = []
         self.failures = []
 
-    def add(self, corner, item, check, model, own, expected=0.0, signoff=None, note_text="", untimed=None):
+    def add(self, mode, corner, item, check, model, own, expected=0.0, signoff=None, note_text="", untimed=None):
         difference = None
         if untimed:
             verdict = "untimed" if model is None and own is None else "FAIL: timed, but should be untimed"
@@ -285,16 +308,16 @@ class Comparison:
             error = difference - expected
             verdict = "agrees" if abs(error) <= self.tolerance else f"FAIL: {1000 * error:+.1f} ps off"
         if verdict.startswith("FAIL"):
-            self.failures.append(f"{corner} {item} {check}")
-        self.rows.append([corner, item, check, number(model), number(own), number(difference),
+            self.failures.append(f"{mode} {corner} {item} {check}")
+        self.rows.append([mode, corner, item, check, number(model), number(own), number(difference),
                           number(expected), number(signoff), verdict, note_text])
         expected_text = f" (expected {number(expected, 3)})" if expected else ""
-        print(f"check_models: {corner:<4} {item:<20} {check:<5} model {number(model, 3):>7}  "
+        print(f"check_models: {mode:<5} {corner:<4} {item:<20} {check:<5} model {number(model, 3):>7}  "
               f"own {number(own, 3):>7}  difference {number(difference, 3):>7}{expected_text}  {verdict}",
               flush=True)
 
     def write(self, path):
-        header = ["corner", "group", "check", "model", "own", "difference", "expected", "own_with_credit",
+        header = ["mode", "corner", "group", "check", "model", "own", "difference", "expected", "own_with_credit",
                   "verdict", "note"]
         lines = ["# written by scripts/check_models.py; times in ns", "\t".join(header)]
         lines += ["\t".join(row) for row in self.rows]
@@ -303,8 +326,8 @@ class Comparison:
         note(f"table written to {path}")
 
 
-def compare_corner(comparison, arguments, corner, cell_corner):
-    work = f"{arguments.work}/{corner}"
+def compare_corner(comparison, arguments, mode, library, corner, cell_corner):
+    work = f"{arguments.work}/{mode}/{corner}"
     own_records = read_results(f"{work}/own.txt")
     model_records = read_results(f"{work}/model.txt")
     own = slacks(own_records, "slack", f"{work}/own.txt")
@@ -318,7 +341,7 @@ def compare_corner(comparison, arguments, corner, cell_corner):
             key = (group, check)
             for side, found in (("own", own), ("model", model), ("credited own", signoff)):
                 if key not in found:
-                    raise Failure(f"{corner}: the {side} results lack {group} {check}")
+                    raise Failure(f"{mode} {corner}: the {side} results lack {group} {check}")
             own_slack = own[key] and own[key][0]
             model_slack = model[key] and model[key][0]
             signoff_slack = signoff[key] and signoff[key][0]
@@ -326,14 +349,14 @@ def compare_corner(comparison, arguments, corner, cell_corner):
             note_text = f"{own[key][1]} to {own[key][2]}" if own[key] else ""
             if key in LATENCY_COUNTED:
                 if not counted.get(key) or own_slack is None:
-                    raise Failure(f"{corner}: the own results lack {group} {check} with the clock arrival")
+                    raise Failure(f"{mode} {corner}: the own results lack {group} {check} with the clock arrival")
                 expected = counted[key][0] - own_slack
                 note_text = f"model counts the clock arrival at {counted[key][2]}"
-            comparison.add(corner, group, check, model_slack, own_slack, expected, signoff_slack, note_text,
-                           UNTIMED.get(key))
+            comparison.add(mode, corner, group, check, model_slack, own_slack, expected, signoff_slack, note_text,
+                           UNTIMED[mode].get(key))
 
     # check the model's corner against its cell library
-    library = f"{arguments.handoff}/{arguments.top}_{corner}.lib"
+    library = library.replace("CORNER", corner)
     text = read_text(library)
     cell_library = arguments.cell_library.replace("CORNER", cell_corner)
     if nominal_conditions(text, library) != nominal_conditions(read_text(cell_library, 20000), cell_library):
@@ -343,12 +366,12 @@ def compare_corner(comparison, arguments, corner, cell_corner):
     clocks = {fields[1]: [float(value) for value in fields[2:]] for fields in own_records if fields[0] == "clock"}
     for clock in CLOCKS:
         if clock not in clocks:
-            raise Failure(f"{corner}: the own results lack the arrivals of {clock}")
+            raise Failure(f"{mode} {corner}: the own results lack the arrivals of {clock}")
         mean, earliest, latest, nominal_earliest, nominal_latest = clocks[clock]
         tree_min, tree_max = tree_paths(text, library, arguments.top, clock)
-        comparison.add(corner, f"{clock} insertion", "min", tree_min, nominal_earliest,
+        comparison.add(mode, corner, f"{clock} insertion", "min", tree_min, nominal_earliest,
                        note_text=f"earliest sink, derated {earliest:.3f} ns, mean arrival {mean:.3f} ns")
-        comparison.add(corner, f"{clock} insertion", "max", tree_max, nominal_latest,
+        comparison.add(mode, corner, f"{clock} insertion", "max", tree_max, nominal_latest,
                        note_text=f"latest sink, derated {latest:.3f} ns, mean arrival {mean:.3f} ns")
 
 
@@ -361,10 +384,11 @@ def main():
     wrapper.add_argument("--top", required=True)
     wrapper.add_argument("--work", required=True, help="folder of the corner's own results")
 
-    check = commands.add_parser("compare", help="compare every corner and write the table")
+    check = commands.add_parser("compare", help="compare every mode and corner and write the table")
     check.add_argument("--work", required=True)
-    check.add_argument("--handoff", required=True)
     check.add_argument("--top", required=True)
+    check.add_argument("--modes", nargs="+", required=True, metavar="MODE=LIBRARY",
+                       help="model Liberty path of each mode, with CORNER for the corner")
     check.add_argument("--corners", nargs="+", required=True, metavar="CORNER=CELL_CORNER")
     check.add_argument("--cell-library", required=True, help="cell Liberty path, with CORNER for the corner")
     check.add_argument("--tolerance", type=float, required=True, help="agreement in ns")
@@ -377,16 +401,22 @@ def main():
             write_wrapper(ports, arguments.top, f"{arguments.work}/wrapper.v")
             note(f"wrapper of {len(ports)} ports written to {arguments.work}/wrapper.v")
             arrivals = reference_arrivals(read_results(f"{arguments.work}/own.txt"))
-            count = write_constraints(f"{arguments.work}/own.sdc", arrivals, f"{arguments.work}/wrapper.sdc")
+            count, inside = write_constraints(f"{arguments.work}/own.sdc", arrivals, f"{arguments.work}/wrapper.sdc")
             note(f"{count} constraints written to {arguments.work}/wrapper.sdc, "
-                 f"port delays moved by the arrivals of {len(arrivals)} reference registers")
+                 f"port delays moved by the arrivals of {len(arrivals)} reference registers, "
+                 f"{inside} exceptions from registers inside the block left out")
             return 0
         comparison = Comparison(arguments.tolerance)
-        for item in arguments.corners:
-            corner, separator, cell_corner = item.partition("=")
-            if not separator:
-                raise Failure(f"corner {item} is not given as CORNER=CELL_CORNER")
-            compare_corner(comparison, arguments, corner, cell_corner)
+        for mode_item in arguments.modes:
+            mode, separator, library = mode_item.partition("=")
+            if not separator or mode not in UNTIMED:
+                raise Failure(f"mode {mode_item} is not given as MODE=LIBRARY of a known mode "
+                              f"({', '.join(UNTIMED)})")
+            for item in arguments.corners:
+                corner, separator, cell_corner = item.partition("=")
+                if not separator:
+                    raise Failure(f"corner {item} is not given as CORNER=CELL_CORNER")
+                compare_corner(comparison, arguments, mode, library, corner, cell_corner)
         comparison.write(arguments.table)
     except Failure as error:
         note(f"FAIL {error}")

@@ -1,16 +1,17 @@
 # Port timing of the block or of its model
 
 set side $::env(MODELS_SIDE)
+set mode $::env(MODELS_MODE)
 set corner $::env(MODELS_CORNER)
 set work $::env(MODELS_WORK)
 set handoff $::env(HANDOFF_DIR)
 set top $::env(TOP)
-set label "check_models: $corner $side"
+set label "check_models: $mode $corner $side"
 if {$side ni {own model}} {
   puts "check_models: FAIL MODELS_SIDE is '$side', not own or model"
   exit 1
 }
-puts "$label: timing at the $corner corner"
+puts "$label: timing $mode at the $corner corner"
 
 proc require {path} {
   if {![file readable $path]} {
@@ -74,7 +75,7 @@ proc write_results {path lines} {
 
 # time the model in its wrapper
 if {$side eq "model"} {
-  read_liberty [require $handoff/${top}_$corner.lib]
+  read_liberty [require $::env(MODELS_LIB)]
   read_verilog [require $work/wrapper.v]
   link_design ${top}_wrapper
   read_sdc [require $work/wrapper.sdc]
@@ -88,9 +89,9 @@ read_liberty [require $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_$::env(MODELS_CELL
 foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
   read_liberty [require $sram_views/${macro}_$::env(MODELS_SRAM_CORNER).lib]
 }
-read_db [require $::env(ROUTED).odb]
+read_db [require $::env(VIEWS_SOURCE).odb]
 set ::clock_tree_built 1
-read_sdc [require $handoff/model.sdc]
+read_sdc [require $::env(MODELS_SDC)]
 read_spef [require $handoff/$top.spef]
 write_sdc -no_timestamp $work/own.sdc
 puts "$label: constraints as applied written to $work/own.sdc"

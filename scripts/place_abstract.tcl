@@ -161,9 +161,210 @@ foreach pin $off_track {
   incr failures
 }
 
+# give every signal pin a port of its own on the top's edge that faces it
+set die [$block getDieArea]
+set reach {}
+foreach iterm [$inst getITerms] {
+  set mterm [$iterm getMTerm]
+  if {[$mterm getSigType] in {POWER GROUND}} continue
+  set name [$mterm getName]
+  set shapes [lmap mpin [$mterm getMPins] {$mpin getGeometry}]
+  if {[llength [concat {*}$shapes]] != 1} {
+    puts "place_abstract: FAIL $name has [llength [concat {*}$shapes]] shapes, not one"
+    incr failures
+    continue
+  }
+  set shape [lindex $shapes 0 0]
+  set layer [$shape getTechLayer]
+  set pin [odb::Rect]
+  $pin init [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+  [$inst getTransform] apply $pin
+  set x0 [$pin xMin]
+  set y0 [$pin yMin]
+  set x1 [$pin xMax]
+  set y1 [$pin yMax]
+  if {$x0 == [$bounds xMin]} {
+    set port [list [$die xMin] $y0 [expr {[$die xMin] + $x1 - $x0}] $y1]
+  } elseif {$x1 == [$bounds xMax]} {
+    set port [list [expr {[$die xMax] - $x1 + $x0}] $y0 [$die xMax] $y1]
+  } elseif {$y0 == [$bounds yMin]} {
+    set port [list $x0 [$die yMin] $x1 [expr {[$die yMin] + $y1 - $y0}]]
+  } elseif {$y1 == [$bounds yMax]} {
+    set port [list $x0 [expr {[$die yMax] - $y1 + $y0}] $x1 [$die yMax]]
+  } else {
+    puts "place_abstract: FAIL $name lies on no edge of the block"
+    incr failures
+    continue
+  }
+  set net [odb::dbNet_create $block $name]
+  $iterm connect $net
+  set bterm [odb::dbBTerm_create $net $name]
+  $bterm setIoType [$mterm getIoType]
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $layer {*}$port
+  $bpin setPlacementStatus FIRM
+  dict set reach $name [list [$layer getName] [list $x0 $y0 $x1 $y1] $port]
+}
+puts "place_abstract: [dict size $reach] ports on the top's edges, each facing its pin"
+
+# route them
+set_routing_layers -signal $::env(ROUTING_LAYERS)
+global_route -verbose
+detailed_route -output_drc $work/route_drc.rpt -verbose 1
+set violations [detailed_route_num_drvs]
+puts "place_abstract: the router left $violations violations ($work/route_drc.rpt)"
+if {$violations != 0} {
+  incr failures
+}
+
+# Join each net's wire shapes that touch on a common layer, a via being on both of its layers,
+# and see that the block's pin and the top's port end up in one piece.
+proc touches {a b} {
+  expr {[lindex $a 0] <= [lindex $b 2] && [lindex $b 0] <= [lindex $a 2] \
+    && [lindex $a 1] <= [lindex $b 3] && [lindex $b 1] <= [lindex $a 3]}
+}
+
+# list a wire's shapes as {layers box metal}, metal being each {layer box} that it draws
+proc wire_pieces {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set pieces {}
+  set iterator [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $iterator begin $wire
+  while {[$iterator next $shape]} {
+    set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    if {![$shape isVia]} {
+      set layer [[$shape getTechLayer] getName]
+      lappend pieces [list [list $layer] $box [list [list $layer $box]]]
+      continue
+    }
+    set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+    set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+    set outline [$via getBBox]
+    set dx [expr {[$shape xMin] - [$outline xMin]}]
+    set dy [expr {[$shape yMin] - [$outline yMin]}]
+    set metal {}
+    foreach part [$via getBoxes] {
+      set layer [[$part getTechLayer] getName]
+      if {$layer in $layers} {
+        lappend metal [list $layer [list [expr {[$part xMin] + $dx}] [expr {[$part yMin] + $dy}] \
+          [expr {[$part xMax] + $dx}] [expr {[$part yMax] + $dy}]]]
+      }
+    }
+    lappend pieces [list $layers $box $metal]
+  }
+  return $pieces
+}
+
+proc joined {pieces layer first second} {
+  lappend pieces [list [list $layer] $first] [list [list $layer] $second]
+  set count [llength $pieces]
+  set group {}
+  for {set i 0} {$i < $count} {incr i} {
+    lappend group $i
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+      lassign [lindex $pieces $i] layers_i box_i
+      lassign [lindex $pieces $j] layers_j box_j
+      set common 0
+      foreach name $layers_i {
+        if {$name in $layers_j} {
+          set common 1
+        }
+      }
+      if {!$common || ![touches $box_i $box_j]} continue
+      set from [lindex $group $j]
+      set to [lindex $group $i]
+      if {$from == $to} continue
+      set group [lmap member $group {expr {$member == $from ? $to : $member}}]
+    }
+  }
+  expr {[lindex $group end] == [lindex $group end-1]}
+}
+
+# Count the metal that comes closer to an obstruction of its layer than the spacing to wide metal.
+# The router entered every pin of the release 1.0 abstract through the obstruction over it and
+# reported no violation, so the clearance is measured here.
+proc clearance_faults {pieces obstructions tech wide} {
+  set faults 0
+  foreach piece $pieces {
+    foreach metal [lindex $piece 2] {
+      lassign $metal layer box
+      if {![dict exists $obstructions $layer]} continue
+      lassign $box x0 y0 x1 y1
+      set tech_layer [$tech findLayer $layer]
+      foreach obstruction [dict get $obstructions $layer] {
+        lassign $obstruction a0 b0 a1 b1
+        set dx [expr {max($a0 - $x1, $x0 - $a1, 0)}]
+        set dy [expr {max($b0 - $y1, $y0 - $b1, 0)}]
+        if {$dx > 0 && $dy > 0} {
+          set close [expr {hypot($dx, $dy) < [$tech_layer getSpacing]}]
+        } elseif {$dx > 0} {
+          set close [expr {$dx < [$tech_layer getSpacing $wide [expr {min($y1, $b1) - max($y0, $b0)}]]}]
+        } elseif {$dy > 0} {
+          set close [expr {$dy < [$tech_layer getSpacing $wide [expr {min($x1, $a1) - max($x0, $a0)}]]}]
+        } else {
+          set close 1
+        }
+        if {$close} {
+          incr faults
+          break
+        }
+      }
+    }
+  }
+  return $faults
+}
+
+# find the block's obstructions in the top
+set obstructions {}
+foreach obstruction [$master getObstructions] {
+  set box [odb::Rect]
+  $box init [$obstruction xMin] [$obstruction yMin] [$obstruction xMax] [$obstruction yMax]
+  [$inst getTransform] apply $box
+  dict lappend obstructions [[$obstruction getTechLayer] getName] \
+    [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set wide [expr {max([$master getWidth], [$master getHeight])}]
+
+set reached 0
+set unreached {}
+set crowded {}
+set faults 0
+dict for {name ends} $reach {
+  lassign $ends layer pin port
+  set pieces [wire_pieces [$block findNet $name]]
+  if {[joined $pieces $layer $pin $port]} {
+    incr reached
+  } else {
+    lappend unreached $name
+  }
+  set count [clearance_faults $pieces $obstructions $tech $wide]
+  if {$count > 0} {
+    lappend crowded $name
+    incr faults $count
+  }
+}
+puts "place_abstract: [dict size $reach] signal pins, $reached reached by a wire from the top's edge"
+puts "place_abstract: [llength $crowded] nets with $faults wire shapes closer to an obstruction of their layer\
+  than its spacing"
+foreach name $unreached {
+  puts "place_abstract: FAIL $name is not reached"
+  incr failures
+}
+foreach name $crowded {
+  puts "place_abstract: FAIL $name comes too close to an obstruction of the block"
+  incr failures
+}
+
 # write the top
 write_def $work/abstract_top.def
 if {$failures > 0} {
   error "place_abstract: $failures failures"
 }
-puts "place_abstract: passed, the block is placed in abstract_top ($work/abstract_top.def)"
+puts "place_abstract: passed, the block is placed in abstract_top and every signal pin is routed\
+  ($work/abstract_top.def)"
