@@ -297,9 +297,12 @@ Running a test
 ~~~~~~~~~~~~~~
 
 1. Write ``SELFTEST`` = 1. ``SELFTEST`` reads 1 from the next cycle on, and
-   ``SELFTEST_RESULT`` reads 0.
-2. The core finishes the tile that is on the link, if any. From the moment
-   it sees the request, no render and no readout begins.
+   ``SELFTEST_RESULT`` reads 0. The one exception is a write while the
+   fabric sees the core in reset (see Resets below).
+2. The core takes the request and raises the hold as soon as no tile is on
+   the link. A tile already on the link, or one whose readout starts before
+   the hold rises, runs until its last word has moved. A render still in
+   progress when the hold rises is abandoned.
 3. The core then holds all of its logic but the self-test in reset and runs
    the march. This takes 10,240 core cycles, 89 us at 115 MHz.
 4. The core leaves the hold as it leaves a core reset. It clears the raster,
@@ -429,6 +432,8 @@ Resets
      - ``SELFTEST`` and ``SELFTEST_RESULT`` read 0 from the reset on, and the
        result of a march in progress is never shown. A march that the core
        has already taken runs to its end, and the core then restarts as usual.
+       A ``START`` written while that march runs is taken when it has ended
+       and runs as a new test, whose result alone is shown.
 
 The self-test's own registers in the core are reset only by ``core_rst_n``,
 never by the hold. A core reset never starts a test. The core takes a
@@ -519,8 +524,9 @@ Requests that meet
      - The fabric withdraws the request and the core, on leaving reset, takes
        the fabric registers as they are then.
    * - ``START`` written during a render
-     - No readout of that frame starts. The hold rises at once and the render
-       is abandoned. Its counts are cleared with the raster after the test.
+     - The hold rises one cycle after the core takes the request, and the
+       render is abandoned. No word of that frame reaches the link, and its
+       counts are cleared with the raster after the test.
    * - ``START`` written while the link is stalled in mid-tile
      - The tile goes on. The hold rises once the word with ``rl_last`` has
        moved, and ``SELFTEST`` reads 1 throughout.
@@ -535,7 +541,8 @@ Requests that meet
      - The result is cleared and a new test runs.
    * - ``START`` written during a core reset
      - The request is withdrawn as in the reset table above, and no test
-       runs.
+       runs. ``SELFTEST`` reads 0 from the next cycle if the fabric has
+       already seen the reset, and otherwise reads 1 for a few fabric cycles.
 
 Builder writes hold the first column of a render for at most 12 cycles in
 all, because ``u_mem1`` is busy for at most 12 cycles in a row, once every
