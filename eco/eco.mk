@@ -27,7 +27,10 @@ $(ECO_SRC)/applied: $(ECO_DIR)/src.hash
 # faults that the self-test's runs plant. The self-test's vectors lie one folder down.
 
 ECO_SUITE := selftest
-ECO_TESTS := $(notdir $(patsubst %/,%,$(sort $(dir $(wildcard tests/cases/*/stim.hex)))))
+# The 1.0 run registers expects ERROR at 0x040, where release 1.1 puts SELFTEST, so its release 1.1
+# form, selftest/registers, takes its place here: the same case with that read moved to 0x048, and
+# with reads and writes of the two new registers.
+ECO_TESTS := $(filter-out registers,$(notdir $(patsubst %/,%,$(sort $(dir $(wildcard tests/cases/*/stim.hex))))))
 ECO_SUITE_TESTS := $(notdir $(patsubst %/,%,$(sort $(dir $(wildcard tests/cases/$(ECO_SUITE)/*/stim.hex)))))
 ECO_SRAM_MODELS = $(ECO_SRC)/tb/sram_1p512x64_model.sv $(ECO_SRC)/tb/sram_2p512x32_model.sv
 ECO_CELL_MODELS = $(KIT_CELL_MODELS)/sg13g2_udp.v $(KIT_CELL_MODELS)/sg13g2_stdcell.v
@@ -132,7 +135,8 @@ $(ECO_COVERAGE_BINARY): $(ECO_BENCH_FILES) $(ECO_SRC)/applied
 		--Mdir $(ECO_COVERAGE_DIR)/obj -f $(ECO_BENCH_FILES) > $(ECO_COVERAGE_DIR)/build.log 2>&1 \
 		|| { tail -n 30 $(ECO_COVERAGE_DIR)/build.log; echo "build failed, log $(ECO_COVERAGE_DIR)/build.log"; exit 1; }
 
-# Run each test alone, so that each writes its own coverage file
+# Run each test alone, so that each writes its own coverage file. A failed run still counts
+# towards the report, and fails the target after it.
 eco-coverage: $(ECO_COVERAGE_BINARY)
 	@rm -rf $(ECO_COVERAGE_DIR)/data $(ECO_COVERAGE_DIR)/logs
 	@mkdir -p $(ECO_COVERAGE_DIR)/data
@@ -150,10 +154,11 @@ eco-coverage: $(ECO_COVERAGE_BINARY)
 		> $(ECO_COVERAGE_DIR)/run.log || status=1; \
 	  head -n 1 $(ECO_COVERAGE_DIR)/run.log; \
 	done; \
-	test $$status -eq 0 || { echo "a coverage run failed"; exit 1; }
-	@$(PYTHON) -B $(ECO_SRC)/tb/unit_coverage.py --data $(ECO_COVERAGE_DIR)/data \
+	$(PYTHON) -B $(ECO_SRC)/tb/unit_coverage.py --data $(ECO_COVERAGE_DIR)/data \
 		--units "$(ECO_COVERAGE_UNITS)" --sources $(ECO_SRC)/rtl \
-		$(if $(ECO_COVERAGE_RUNS),--runs "$(ECO_COVERAGE_RUNS)") --table $(ECO_COVERAGE_DIR)/coverage.txt
+		$(if $(ECO_COVERAGE_RUNS),--runs "$(ECO_COVERAGE_RUNS)") --table $(ECO_COVERAGE_DIR)/coverage.txt \
+		|| status=1; \
+	test $$status -eq 0 || { echo "a coverage run or the report failed"; exit 1; }
 
 # The bench's SRAM models against the kit's, in Verilator and four-state
 ECO_MACRO_DIR := $(ECO_DIR)/macro-models
