@@ -147,3 +147,76 @@ pyramid memory map and its write load of about one word in four beats, the
 raster and readout addressing, 920 MS/s at one beat per cycle, and the
 workload figures at four engines. The core clock's insertion delay was found
 tight, and feasible only with a trunk of large buffers 600 to 800 um apart.
+
+The self-test of release 1.1 was reviewed in the same way, against the
+requirements and the plan's section on the self-test, before its RTL was
+written. Bench runs named ``selftest/NAME`` are ``+test=NAME +suite=selftest``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 36 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - high
+     - ``START`` was a level whose fall aborted the test. A second write of
+       1 after a finished test changed nothing, and the old ``DONE`` made it
+       read as a pass. A core reset with ``START`` still high started a new
+       march about two cycles after release, holding the engines for another
+       90 us.
+     - One write of 1 is one test. The core starts only on a rise of the
+       synchronized request that it has seen low since its reset ended, and
+       the fabric clears the request when the core has taken it or is in
+       reset.
+     - ``selftest/resets``: two tests back to back, the second with a fault
+       planted, reports the fault; a core reset in mid-test and one after a
+       test, with no new march
+   * - S2
+     - high
+     - The result was read from the core's levels qualified by a
+       synchronized ``done``. A core reset clears ``done`` and the fail bits
+       at once, and for two fabric edges a read returned done with no fail
+       after a failed test. After a restart, reads returned the old result
+       for five to seven fabric cycles.
+     - The fabric keeps its own copy of the result, cleared by a write of
+       ``START`` and loaded only on a rise of the synchronized ``done``.
+     - ``selftest/resets``: a failing test and a core reset, with
+       ``SELFTEST_RESULT`` read in every fabric cycle around the reset, and a
+       restart read in every cycle after the write
+   * - S3
+     - medium
+     - A start while the link was stalled at word 1,000 of a tile reset the
+       link register, so ``rl_valid`` fell before the transfer and the
+       compositor saw 1,000 words, then a whole tile, with one ``rl_last``
+       after 3,048 words.
+     - The hold rises only when no tile is on the link, so a readout in
+       progress runs to the tile's last word. ``SELFTEST`` reads busy during
+       the wait.
+     - ``selftest/traffic``: a start during a long ``rl_ready`` stall in
+       mid-tile; the tile completes with ``rl_last``, then the test runs
+   * - S4
+     - medium
+     - The new flops (about 300, some 26 beside each raster bank) were to
+       join existing clock-tree leaves, which the kit's fanout limit of 8
+       already fills, so those leaves would reach about 14 sinks and break
+       the fanout check.
+     - The ECO gives the new flops leaf buffers of their own from the branch
+       that feeds each macro's read registers, then checks fanout, skew and
+       the macros' clock lead again.
+     - ECO run record ``eco-01``: clock-tree cells added, worst fanout,
+       insertion delay and skew over every sink, and the SRAM lead, before
+       and after
+
+The review found these sound: tying each ``*_BIST_CLK`` to the functional
+clock net (the pins are 1.5 um apart and ``DOUT`` is timed from the
+functional clock), switching ``*_BIST_EN`` with one idle cycle on both sides,
+the settings hand-over under the hold at every phase, scan with
+``test_mode`` forcing the hold and the enables off, 18 BIST ports and 384
+compared bits, a march of 10,240 cycles, the extra load on ``DOUT``, room for
+the compare cells, no hold risk on ``DOUT`` (2.4 ns clock-to-output at the
+fast corner), and 1,500 to 2,000 added cells. The compare path passes setup
+with about +0.45 ns, not the 1.0 ns first stated, and the plan says so.

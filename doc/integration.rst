@@ -9,8 +9,9 @@ document.
 Hand-off views
 --------------
 
-``make handoff`` builds the views into ``build/handoff/`` from a clean
-checkout.
+``make eco-handoff`` builds the views of release 1.1 into
+``build/eco/handoff/`` from the ECO database, and ``make handoff`` those of
+release 1.0 into ``build/handoff/``, both from a clean checkout.
 
 .. list-table::
    :header-rows: 1
@@ -27,15 +28,22 @@ checkout.
    * - Abstract
      - ``siarnaq_adr.lef``
      - none
-     - the routed database; every layer from Metal1 to TopMetal1 is one
-       obstruction over the whole block, pins included
-   * - Timing models
+     - the routed database; every layer from Metal1 to TopMetal1 is
+       obstructed over the whole block, except a channel on each signal
+       pin's own layer from the pin to the die edge, as wide as the pin plus
+       the layer's spacing of 0.21 um on each side
+   * - Timing models of ``func``
      - ``siarnaq_adr_slow.lib``, ``siarnaq_adr_typ.lib``,
        ``siarnaq_adr_fast.lib``
      - slow (1.08 V, 125 C), typical (1.20 V, 25 C), fast (1.32 V, -40 C;
        the SRAMs' fast view is at -55 C, the kit's only one)
      - the routed netlist with ``siarnaq_adr.spef`` and ``func.sdc`` without
        its driving cells, one session for each corner
+   * - Timing models of ``shift``
+     - ``siarnaq_adr_shift_slow.lib``, ``siarnaq_adr_shift_typ.lib``,
+       ``siarnaq_adr_shift_fast.lib``
+     - as for ``func``
+     - the same, with ``shift.sdc`` without its driving cells
    * - Netlist
      - ``siarnaq_adr.v``
      - none
@@ -61,8 +69,8 @@ The timing models are written from nominal parasitics at every corner, while
 the block's own sign-off times the slow corner with 12% more capacitance and
 the fast corner with 12% less. ``make models-check`` times each model in a
 wrapper against the block's own timing with the same parasitics and
-constraints, and every port group's setup and hold slack agrees within 5 ps
-(run record ``models-01``). Note these differences when you time the block from
+constraints, in both modes, and every port group's setup and hold slack
+agrees within 5 ps (run records ``models-01`` and ``models-02``). Note these differences when you time the block from
 its models:
 
 - The clock-to-output arcs are written without the 5% derates, which the
@@ -71,15 +79,16 @@ its models:
 - ``core_rst_n`` is bounded inside the block by ``set_max_delay
   -ignore_clock_latency``. The model's arc includes the clock arrival, so it
   reads 0.7 to 1.6 ns better than the block's own bound.
-- ``scan_en`` and ``test_mode`` have no arcs, since the models are written
-  in ``func``, where they are held at 0, and there is no model for
-  ``shift``. ``ahb_htrans[0]`` has no arc, since the block does not read it.
+- ``scan_en`` and ``test_mode`` have no arcs in the ``func`` models, where
+  they are held at 0. The ``shift`` models time ``scan_en`` and the scan
+  ports with ``test_mode`` held at 1. ``ahb_htrans[0]`` has no arc, since
+  the block does not read it.
+- The ``shift`` models leave out the two bounds on the crossings between
+  the clocks, which start at registers inside the block, so they do not
+  show in a model.
 - The core clock's insertion delay is in the models'
   ``min_clock_tree_path`` and ``max_clock_tree_path`` of ``core_clk``
   (without derates). Balance the block's neighbours against it.
-
-Figures that rest on the SRAMs' Liberty views are estimates, since the
-macros' timing is the kit's characterized model, not silicon.
 
 Placement at the top
 --------------------
@@ -110,10 +119,15 @@ layers, so build the top's tracks with the technology's pitches, and place
 the block on the row grid, in steps of 0.48 um east-west and 3.78 um
 north-south from its own core. ``make abstract-check`` reads the abstract
 into an empty top with the kit's technology LEF and places it so, with every
-pin on a track. The pins lie inside the obstruction of their own layer.
-OpenROAD's router reached three pins, one on each edge, of an earlier
-abstract with the same obstructions; the final abstract was not routed to,
-and another router may need the obstruction cut around each pin.
+pin on a track. It then gives every signal pin a port of its own on the
+facing edge of that top and routes the 241 nets with OpenROAD's global and
+detailed routers. The check fails unless every pin is reached, the router
+reports no violation and no wire comes closer to an obstruction than the
+layer's spacing. OpenROAD's router also reached every pin of the release 1.0
+abstract, whose obstructions covered the pins, so the clearance is measured
+as well (run record ``abstract-02``). The test top has straight wires, no
+other nets and no supply grid, and its routing was not run through the kit's
+DRC deck.
 
 Power
 -----

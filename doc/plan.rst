@@ -814,3 +814,109 @@ and the register file. ``test_mode`` lets the reset ports drive the registers
 directly. In ``shift`` both clocks run at 40 ns, ``test_mode`` is 1 and
 ``scan_en`` is left free, so that its rise before the shift and its fall before
 the capture edge are timed; in ``func`` both are 0.
+
+Memory self-test
+----------------
+
+Release 1.1 adds a memory built-in self-test that drives the ten macros'
+own BIST ports. It is made as a functional ECO on the routed database of
+release 1.0. The RTL, bench and scripts of release 1.0 stay as they are, so
+that make still rebuilds that database, and the change is a patch in
+``eco/`` that make applies to a copy. What you see at the registers is in the
+interface document, section Memory self-test.
+
+Units
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Instances
+     - Cells, registers (synthesis, four engines)
+     - Work
+   * - Sequencer
+     - ``adr_selftest``
+     - 1, ``u_selftest``
+     - 211, 40
+     - takes the request, waits for the link, holds the core, steps through
+       March C- twice and broadcasts each operation
+   * - Macro interface
+     - ``adr_selftest_port``
+     - 10, ``u_selftest_port`` in each SRAM wrapper
+     - 134, 36 at a pyramid macro; 77 to 81, 27 at a raster macro
+     - registers the broadcast beside its macro and drives the BIST pins,
+       compares ``DOUT`` and keeps a sticky fail flag
+   * - Registers
+     - in ``adr_ahb_regs``
+     -
+     - 101, 16 more
+     - ``SELFTEST`` and ``SELFTEST_RESULT``, the request and the fabric's
+       copy of the result
+   * - Crossing
+     - in ``adr_cdc``
+     -
+     - 7, 8 more
+     - the request into the core, and the core's taken, done and in-reset
+       flags into the fabric
+
+The block grows from 20,067 to 21,277 cells in synthesis, and from 4,030 to
+4,382 registers.
+
+Sequence
+~~~~~~~~
+
+The sequencer has four states. In ``IDLE`` it takes a request on a rise of
+the synchronized request that follows a low level seen since its reset. In
+``WAIT`` it follows the tile on the link, a flag that the readout's start
+sets and its ``tile_done`` clears, and raises the hold in the first cycle in
+which no tile is on the link and none starts. In ``MARCH`` it issues one
+operation a cycle, 10 operations an address over 512 addresses and two
+backgrounds, 10,240 in all. ``FINISH`` waits five cycles until the last
+read's compare has reached every fail flag, then sets ``done`` and drops the
+hold. The hold lasts 10,245 cycles, and ``done`` rises 10,246 cycles after
+the take.
+
+The sequencer's own registers and the request's synchronizer take the
+synchronized core reset, and every other core register takes that reset
+ANDed with the hold. The hold comes from a register and the AND gate stands
+at the root of the core's reset tree, so the release stays synchronous and
+the tree of release 1.0 is kept. The hold and every ``*_BIST_EN`` are ANDed
+with ``~test_mode``.
+
+BIST pins and their clock
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sequencer registers its broadcast (enable, read, write, address and a
+two-bit pattern) and each port registers it again beside its macro, so a
+broadcast wire has a whole cycle to cross the block. A port drives its
+macro's BIST pins from these registers. The data pattern holds the value of
+an even and of an odd bit, and the port repeats it over the word. A raster
+macro writes through ``B_BIST_*`` and reads through ``A_BIST_*``. A pyramid
+macro uses ``A_BIST_*`` with an access enable of its own register.
+``*_BIST_BM`` is all ones, and the unused ``A_BIST_DIN`` of a raster macro is 0.
+
+Each ``*_BIST_CLK`` pin is tied to the net of the macro's functional clock
+pin. The macro muxes its clock on ``*_BIST_EN``, and its Liberty times
+``DOUT`` from the functional clock pin alone, so a separate BIST clock would
+leave the read path untimed. ``*_BIST_EN`` rises one cycle before the first
+operation and falls one cycle after the last, with the BIST enables of the
+port low, so the macro switches over while idle. The functional pins then
+carry the held core's reset values.
+
+Compare path
+~~~~~~~~~~~~
+
+The compare is the only logic on ``DOUT`` besides the functional read
+register. Each group of four bits is compared with the expected pattern and
+reduced into a mismatch register beside the macro, clocked through a clock
+gate that the read enables. The rest of the reduction reaches the sticky
+fail flag a cycle later. The expected pattern is delayed with the read so
+that it meets ``DOUT`` at the mismatch register.
+
+At the slow corner the functional ``DOUT`` to read-register path had +1.09 ns
+in release 1.0. The XOR and a four-bit reduction cost about 0.63 ns with the
+derates, which leaves about +0.45 ns, and synthesis estimates +0.66 ns. The
+mismatch registers must therefore stand right at the ``DOUT`` pins. The
+functional path gains one gate input of load.
