@@ -1,8 +1,10 @@
 # Poppy runs of the bench
 
 POPPY ?= poppy
-POPPY_DIR ?= build/bench-four-state
-POPPY_FILES ?= $(BENCH_FILES)
+FOUR_STATE_DIR ?= build/bench-four-state
+FOUR_STATE_FILES ?= $(BENCH_FILES)
+POPPY_DIR ?= $(FOUR_STATE_DIR)
+POPPY_FILES ?= $(FOUR_STATE_FILES)
 POPPY_SEED ?= 1
 POPPY_THREADS ?= 2
 POPPY_FLAGS ?= --top $(BENCH_TOP) --seed $(POPPY_SEED) --timescale $(BENCH_TIMESCALE) \
