@@ -33,6 +33,7 @@ include flow/abstract.mk
 include flow/fill.mk
 include flow/timing_reports.mk
 include eco/eco.mk
+include flow/eco.mk
 
 .PHONY: ci
 ci:

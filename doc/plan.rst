@@ -844,7 +844,7 @@ Units
        March C- twice and broadcasts each operation
    * - Macro interface
      - ``adr_selftest_port``
-     - 10, ``u_selftest_port`` in each SRAM wrapper
+     - 10, ``u_selftest`` in each SRAM wrapper
      - 134, 36 at a pyramid macro; 77 to 81, 27 at a raster macro
      - registers the broadcast beside its macro and drives the BIST pins,
        compares ``DOUT`` and keeps a sticky fail flag

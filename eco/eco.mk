@@ -85,10 +85,10 @@ eco-bench-four-state: $(ECO_BENCH_FILES)
 	@mkdir -p $(ECO_RUNS_DIR)/$(ECO_SUITE)/tests
 	@ln -sfn $(abspath tests/cases/$(ECO_SUITE)) $(ECO_RUNS_DIR)/$(ECO_SUITE)/tests/cases
 	@status=0; \
-	$(MAKE) --no-print-directory bench-four-state POPPY_FILES=$(ECO_BENCH_FILES) \
-		POPPY_DIR=$(ECO_FOUR_STATE_DIR) TESTS="$(ECO_TESTS)" BENCH_RUN_DIR=. || status=1; \
-	$(MAKE) --no-print-directory bench-four-state POPPY_FILES=$(ECO_BENCH_FILES) \
-		POPPY_DIR=$(ECO_FOUR_STATE_DIR)/$(ECO_SUITE) TESTS="$(ECO_SUITE_TESTS)" \
+	$(MAKE) --no-print-directory bench-four-state FOUR_STATE_FILES=$(ECO_BENCH_FILES) \
+		FOUR_STATE_DIR=$(ECO_FOUR_STATE_DIR) TESTS="$(ECO_TESTS)" BENCH_RUN_DIR=. || status=1; \
+	$(MAKE) --no-print-directory bench-four-state FOUR_STATE_FILES=$(ECO_BENCH_FILES) \
+		FOUR_STATE_DIR=$(ECO_FOUR_STATE_DIR)/$(ECO_SUITE) TESTS="$(ECO_SUITE_TESTS)" \
 		BENCH_RUN_DIR=$(ECO_RUNS_DIR)/$(ECO_SUITE) || status=1; \
 	exit $$status
 
@@ -102,11 +102,11 @@ eco-bench-engines2: $(ECO_ENGINES2_FILES)
 	@ln -sfn $(abspath $(ECO_ENGINES2_DIR)/cases) $(ECO_RUNS_DIR)/engines2/tests/cases
 	@ln -sfn $(abspath $(ECO_ENGINES2_DIR)/cases/$(ECO_SUITE)) $(ECO_RUNS_DIR)/engines2-$(ECO_SUITE)/tests/cases
 	@status=0; \
-	$(MAKE) --no-print-directory bench-four-state POPPY_FILES=$(ECO_ENGINES2_FILES) \
-		BENCH_TOP=siarnaq_adr_tb_two_engines POPPY_DIR=$(ECO_ENGINES2_DIR) TESTS="$(ECO_TESTS)" \
+	$(MAKE) --no-print-directory bench-four-state FOUR_STATE_FILES=$(ECO_ENGINES2_FILES) \
+		BENCH_TOP=siarnaq_adr_tb_two_engines FOUR_STATE_DIR=$(ECO_ENGINES2_DIR) TESTS="$(ECO_TESTS)" \
 		BENCH_RUN_DIR=$(ECO_RUNS_DIR)/engines2 || status=1; \
-	$(MAKE) --no-print-directory bench-four-state POPPY_FILES=$(ECO_ENGINES2_FILES) \
-		BENCH_TOP=siarnaq_adr_tb_two_engines POPPY_DIR=$(ECO_ENGINES2_DIR)/$(ECO_SUITE) \
+	$(MAKE) --no-print-directory bench-four-state FOUR_STATE_FILES=$(ECO_ENGINES2_FILES) \
+		BENCH_TOP=siarnaq_adr_tb_two_engines FOUR_STATE_DIR=$(ECO_ENGINES2_DIR)/$(ECO_SUITE) \
 		TESTS="$(ECO_SUITE_TESTS)" BENCH_RUN_DIR=$(ECO_RUNS_DIR)/engines2-$(ECO_SUITE) || status=1; \
 	exit $$status
 
@@ -176,5 +176,5 @@ eco-macro-models: $(ECO_MACRO_FILES)
 		--Mdir $(ECO_MACRO_DIR)/obj -f $(ECO_MACRO_FILES) > $(ECO_MACRO_DIR)/build.log 2>&1 \
 		|| { tail -n 30 $(ECO_MACRO_DIR)/build.log; echo "build failed, log $(ECO_MACRO_DIR)/build.log"; exit 1; }
 	@$(ECO_SRC)/tb/run_tests.sh $(ECO_MACRO_DIR)/logs . compare $(abspath $(ECO_MACRO_DIR))/obj/Vsram_model_compare_tb
-	@$(MAKE) --no-print-directory bench-four-state BENCH_TOP=sram_model_compare_tb POPPY_FILES=$(ECO_MACRO_FILES) \
-		POPPY_DIR=$(ECO_MACRO_DIR)/four-state TESTS=compare BENCH_RUN_DIR=.
+	@$(MAKE) --no-print-directory bench-four-state BENCH_TOP=sram_model_compare_tb FOUR_STATE_FILES=$(ECO_MACRO_FILES) \
+		FOUR_STATE_DIR=$(ECO_MACRO_DIR)/four-state TESTS=compare BENCH_RUN_DIR=.

@@ -7,9 +7,10 @@ cd "$(dirname "$0")/.."
 source scripts/steps.sh
 
 config=signoff/siarnaq_adr.toml
+selftest=signoff/siarnaq_adr_selftest.toml
 placed=build/place/siarnaq_adr.placed
 
-step vectors make cases-check
+# release 1.0, the frozen design
 step function signoff run $config --only lock,design,bench,coverage,mutants --out build/signoff/ci
 step four-state make bench-four-state
 step two-engines make bench-engines2
@@ -21,5 +22,15 @@ step floorplan make place-check
 step gate-level make gate
 step equivalence make equiv EQUIV_NETLIST=$placed.v
 step early signoff run $config --early $placed.def
+
+# release 1.1, the self-test as a patch on the frozen sources
+step eco-sources make eco-src
+step vectors make eco-cases-check
+step eco-function signoff run $selftest --only lock,design,bench,coverage,mutants --out build/signoff/ci-selftest
+step eco-four-state make eco-bench-four-state
+step eco-two-engines make eco-bench-engines2
+step eco-synthesis make eco-synth
+step eco-macros python3 scripts/check_macros.py build/eco/synth/siarnaq_adr.v
+step eco-early signoff run $selftest --early build/eco/synth/siarnaq_adr.v --out build/signoff/ci-selftest-early
 
 finish
