@@ -169,6 +169,21 @@ eco-scan: $(ECO_RESULT).v $(ECO_LAYOUT_DIR)/chains.txt
 	$(MAKE) --no-print-directory gate-scan GATE_NETLIST=$(ECO_RESULT).v GATE_CHAINS=$(ECO_LAYOUT_DIR)/chains.txt \
 	  GATE_DIR=$(ECO_LAYOUT_DIR)/gatesim
 
+# hand-off views of release 1.1 and their checks, by the rules of release 1.0
+ECO_VIEWS = HANDOFF_DIR=$(ECO_BUILD)/handoff VIEWS_SOURCE=$(ECO_RESULT) ABSTRACT_DIR=$(ECO_BUILD)/abstract \
+  MODELS_WORK=$(ECO_BUILD)/models
+
+.PHONY: eco-handoff eco-abstract-check eco-models-check
+
+eco-handoff: $(ECO_RESULT).odb $(ECO_RESULT).gds
+	$(MAKE) --no-print-directory handoff $(ECO_VIEWS)
+
+eco-abstract-check:
+	$(MAKE) --no-print-directory abstract-check $(ECO_VIEWS)
+
+eco-models-check:
+	$(MAKE) --no-print-directory models-check $(ECO_VIEWS)
+
 # [frozen] table of the self-test's sign-off configuration, from the change list: eco-frozen
 # writes it, and eco-frozen-check fails when the committed one differs from the layout's
 ECO_FROZEN := signoff/siarnaq_adr_selftest.frozen.toml

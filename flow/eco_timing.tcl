@@ -21,3 +21,9 @@ foreach corner {slow fast} {
 report_tns -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_check_types -max_fanout -violators > $report.fanout
+
+# report the raster loop
+# The engines' read registers feed back into port B of their own banks within one cycle.
+group_path -name raster_loop -from [get_cells g_engine*u_engine.read_register*] \
+  -to [get_pins g_engine*u_engine.u_bank*.u_macro/B_DIN*]
+report_checks -path_delay max -path_group raster_loop -group_path_count 5 -digits 3 > $report.raster_loop

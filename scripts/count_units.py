@@ -6,7 +6,7 @@ import sys
 from collections import Counter
 
 UNIT = re.compile(r"^(g_engine\\?\[\d+\\?\]\.u_engine|u_[a-z_]+)\.")
-CLOCK = re.compile(r"^(clkbuf|clkload|clock_trunk|fabric_clock_root|sram_read_delay)")
+CLOCK = re.compile(r"^(clkbuf|clkload|clock_trunk|fabric_clock_root|sram_read_delay|clock_buffer)")
 REPAIR = re.compile(r"^(rebuffer|hold|fanout|remap|load_slew|input|output|split|wire|max_length)\d")
 SKIPPED = re.compile(r"^(FILLER|TAP|PHY_)")
 
@@ -38,6 +38,9 @@ def placed(path):
             if not inside or not line.lstrip().startswith("- "):
                 continue
             name, master = line.split()[1:3]
+            # cells of the ECO carry a prefix before their unit's name
+            if name.startswith("eco_"):
+                name = name[len("eco_"):]
             if SKIPPED.match(name) or master.startswith("sg13g2_fill") or master.startswith("sg13g2_decap"):
                 continue
             unit = UNIT.match(name)
@@ -47,6 +50,8 @@ def placed(path):
                 counts["clock tree"] += 1
             elif REPAIR.match(name):
                 counts["repair buffers"] += 1
+            elif master.startswith("sg13g2_tie") and name.startswith("tie_"):
+                counts["tie cells"] += 1
             elif master == "sg13g2_antennanp" or name.startswith("ANTENNA"):
                 counts["antenna diodes"] += 1
             elif re.match(r"^_\d+_$", name.replace("\\", "")):
