@@ -203,12 +203,57 @@ their BIST ports are tied off inside the block.
 Memory test
 -----------
 
-Scan tests none of the ten SRAMs. Their BIST ports are tied off and
-``scan_en`` holds every macro idle, so the arrays and the logic between a
-macro's pins and its nearest registers are tested only by functional
-patterns, with ``scan_en`` and ``test_mode`` low. You drive beats on
-``smp_*``, set the view through the registers and compare the tiles on the
-link.
+From release 1.1 the block tests its ten SRAMs itself. The memory self-test
+runs March C- on every macro at once, through the macros' own BIST ports, at
+the core clock, with a solid and a checkerboard background. The interface
+document, section Memory self-test, gives its registers and what each port
+does while it runs.
+
+Run it in either of two ways:
+
+- At power-up, over the AHB: leave both resets, write ``SELFTEST`` = 1, and
+  read ``SELFTEST_RESULT`` until ``DONE`` is 1. ``FAIL`` and ``MACRO_FAIL``
+  then give the result, one bit a macro. The core then starts as after a
+  core reset, so run the test before you load the settings and drive beats,
+  or expect the block to re-arm after it.
+- From the tester, in functional mode, with ``scan_en`` and ``test_mode``
+  low and both clocks running: the same AHB write and reads, driven as
+  patterns. With ``test_mode`` high the self-test is held off and its
+  registers are only part of the scan chains.
+
+A test takes 10,240 core cycles of march and about 10,256 from the write of
+``START`` to the first read that shows ``DONE`` (89 us at 115 MHz, bench
+figure ``selftest_cycles``), plus the rest of a tile that is on the link when
+you start it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Covered by the self-test
+     - Not covered
+   * - every cell of every array with both values, and the coupling and
+       address-decoder faults that March C- detects, in both address
+       orders
+     - the functional input pins of each macro behind its BIST multiplexer
+       (``A_*``, ``B_*`` but ``DOUT``), which the self-test never selects
+   * - the sense path and ``DOUT`` of every read port that the design uses
+       (port A of the raster macros, the one port of the pyramid macros),
+       at the core clock
+     - the bit masks: every BIST write has all mask bits at 1
+   * - the BIST pins that the self-test drives, and the compare on ``DOUT``
+     - the ports that the design never uses: port A's write path and port
+       B's read path of the raster macros
+   * -
+     - the delay pins, tied high, data retention, and read margins beyond
+       what the core clock shows
+
+The functional patterns below still test the functional pins and the masks
+that the design uses. Scan tests the logic up to each macro's pins, and the
+self-test's own registers are in the chains. Without the self-test, scan
+holds every macro idle, so the arrays and the logic between a macro's pins
+and its nearest registers are tested only by functional patterns, with
+``scan_en`` and ``test_mode`` low. You drive beats on ``smp_*``, set the view
+through the registers and compare the tiles on the link.
 
 .. list-table::
    :header-rows: 1
@@ -288,15 +333,9 @@ Patterns that you can add, which have not been written or measured here:
   0x55, 0xAA and 0xFF at the readouts, then a readout with ``DECAY`` 3 and a
   frame that reads the zeros, about 270,000 core cycles in all.
 
-Nothing covers these, and the README lists them as open:
-
-- slot 3 of ``u_mem1`` word 511, which is never written or shown;
-- coupling and address-decoder faults that need a full march order, since no
-  sequence walks an array downwards or writes the complement of what it read;
-- faults that the min/max merge hides in a pyramid word that is read but not
-  shown in full;
-- the BIST ports, the delay pins (tied high), port A's write path and port
-  B's read path of the raster macros, and ``u_mem0``'s byte mask when
-  inactive;
-- timing faults of the arrays and data retention, since the patterns run at
-  the functional clock and cannot move the read margin.
+Release 1.0 left slot 3 of ``u_mem1`` word 511, march-order coupling and
+decoder faults, and faults that the min/max merge hides untested. The
+self-test covers those in the arrays. What neither the self-test nor these
+patterns cover is the delay pins, port A's write path and port B's read
+path of the raster macros, ``u_mem0``'s byte mask when inactive, data
+retention, and read margins beyond the core clock.

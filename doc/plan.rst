@@ -920,3 +920,45 @@ in release 1.0. The XOR and a four-bit reduction cost about 0.63 ns with the
 derates, which leaves about +0.45 ns, and synthesis estimates +0.66 ns. The
 mismatch registers must therefore stand right at the ``DOUT`` pins. The
 functional path gains one gate input of load.
+
+ECO method
+~~~~~~~~~~
+
+``make eco`` applies ``eco/`` to a copy of the release 1.0 sources,
+synthesizes the copy with the script and settings of release 1.0, and edits
+the routed database of release 1.0, which make rebuilds from the frozen files.
+The database is read, never rebuilt by the ECO's rules.
+
+1. The difference. Registers are matched by their RTL names. Each endpoint's
+   fan-in cone (register, macro pin or output port) is compared with the 1.0
+   synthesis by structure. Cones that differ only in how synthesis mapped
+   them are told apart from changed ones by random simulation and then a
+   proof, and only changed and new cones are copied. A changed input is
+   rewired at the highest buffer whose loads all want the new signal, so the
+   hold enters the core's reset once, at the root of its tree.
+2. The edit. The script removes the tie cells that held the BIST pins and the
+   gates of changed cones that nothing reads any more, adds the new cells and
+   places them with every existing cell fixed. The mismatch registers stand
+   beside the gates at their D pins, at the ``DOUT`` pins.
+3. The clock. The new registers hang on leaf buffers of their own, at most
+   eight sinks a buffer. They need the ungated clock, while the macros' read
+   registers sit behind the engines' and the pyramid's clock gates, so the
+   leaves hang on a small tap buffer beside the driver of each macro's own
+   clock branch, not on the read registers' branch. The tap may move an
+   existing sink's arrival by at most 0.06 ns.
+4. Scan. The new registers become scan registers and join the nearest chain
+   of their clock. No chain ends on a synchronizer's first stage.
+5. Repair and route. Only nets that reach new cells are repaired, and no cell
+   of the start is moved, resized or removed by repair. The router works
+   incrementally on the touched nets.
+
+The sign-off configuration ``siarnaq_adr-selftest`` includes the same locked
+limits and holds the ECO to its start with a ``[frozen]`` table: ports, pins,
+pin order, outline, placement and clock tree. Its ``except`` list is written
+by ``scripts/eco_frozen.py`` from the ECO's change list, and ``make
+eco-frozen-check`` fails when it differs from the layout's. The ECO's goals
+bound the frozen check's figures at what the run needs: 3,097 cells added
+(1,993 from the patch, 657 of them tie cells for the BIST byte masks, then
+81 clock buffers and the repair's buffers), 1,341 removed (1,260 tie cells
+and 81 gates), none moved or resized, and 6,007 nets rerouted. Any later change of
+the ECO that needs more shows there first.

@@ -6,14 +6,8 @@ MODELS_THREADS ?= 4
 # agreement of model and own slack, in ns
 MODELS_TOLERANCE ?= 0.005
 
-# cell and SRAM views of each model corner, as the hand-off writes the models
-MODELS_CORNERS := slow typ fast
-MODELS_CELL_CORNER_slow := slow_1p08V_125C
-MODELS_SRAM_CORNER_slow := slow_1p08V_125C
-MODELS_CELL_CORNER_typ := typ_1p20V_25C
-MODELS_SRAM_CORNER_typ := typ_1p20V_25C
-MODELS_CELL_CORNER_fast := fast_1p32V_m40C
-MODELS_SRAM_CORNER_fast := fast_1p32V_m55C
+# the corners of the models, with the views that make handoff gives each
+MODELS_CORNERS := $(MODEL_CORNERS)
 
 # constraints and model of each mode, CORNER standing for the corner
 MODELS_MODES := func shift
@@ -35,7 +29,7 @@ run_corner = $(lastword $(subst /, ,$*))
 models-check: $(MODELS_FILES)
 	set -o pipefail; $(PYTHON) scripts/check_models.py compare --work $(MODELS_WORK) --top $(TOP) \
 	  --modes $(foreach mode,$(MODELS_MODES),$(mode)=$(MODELS_LIB_$(mode))) \
-	  --corners $(foreach corner,$(MODELS_CORNERS),$(corner)=$(MODELS_CELL_CORNER_$(corner))) \
+	  --corners $(foreach corner,$(MODELS_CORNERS),$(corner)=$(MODEL_CELL_CORNER_$(corner))) \
 	  --cell-library $(PLATFORM_DIR)/lib/sg13g2_stdcell_CORNER.lib --tolerance $(MODELS_TOLERANCE) \
 	  --table $(MODELS_TABLE) 2>&1 | tee $(MODELS_WORK)/compare.log
 
@@ -46,8 +40,8 @@ $(MODELS_WORK)/%: PNR_LOG = $(basename $@).session.log
 $(MODELS_WORK)/%/own.txt: FORCE
 	@rm -f $@ && mkdir -p $(@D)
 	export MODELS_SIDE=own MODELS_MODE=$(run_mode) MODELS_CORNER=$(run_corner) MODELS_WORK=$(@D) \
-	  MODELS_SDC=$(MODELS_SDC_$(run_mode)) MODELS_CELL_CORNER=$(MODELS_CELL_CORNER_$(run_corner)) \
-	  MODELS_SRAM_CORNER=$(MODELS_SRAM_CORNER_$(run_corner)); \
+	  MODELS_SDC=$(MODELS_SDC_$(run_mode)) MODELS_CELL_CORNER=$(MODEL_CELL_CORNER_$(run_corner)) \
+	  MODELS_SRAM_CORNER=$(MODEL_SRAM_CORNER_$(run_corner)); \
 	  $(PNR) scripts/check_models.tcl 2>&1 | tee $(@D)/own.log; exit $${PIPESTATUS[0]}
 
 # write the wrapper, with the port budgets moved to the model's clock pins

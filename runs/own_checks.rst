@@ -92,3 +92,22 @@ the repository.
      - the summary of ``gaps`` removed and the log of ``zoom`` changed to
        ``BENCH FAIL``
      - ``FAIL 2 of 13 summaries unusable: gaps zoom``, exit status 1
+   * - ``make abstract-check`` (release 1.1 form)
+     - the release 1.0 abstract with the obstructions over the pins, one pin
+       covered again, a Metal1 obstruction shortened, the cut at 0.24 um, a
+       GDS shape 0.1 um from a pin
+     - ``0 of 241`` pins clear and 241 nets too close to an obstruction, and
+       a failure on each of the others (run record ``abstract-02``)
+   * - ``make models-check`` (both modes)
+     - the ``func`` slow model in place of the ``shift`` slow model, the
+       ``shift`` slow model in place of the ``shift`` fast one
+     - 4 items failed, among them ``scan_en`` with no path on the model
+       side; 19 items failed (run record ``models-02``)
+   * - ``scripts/eco_frozen.py``
+     - the release 1.0 DEF given as the ECO's layout
+     - ``...u_selftest.bist_address[0]$_DFF_PP0_ is not in
+       build/route/siarnaq_adr.def``, ``u_regs._0543_ is still in ...``
+       and ``FAIL the change list does not match the layout``, exit status 1
+   * - the bench's macro models (``make eco-macro-models``)
+     - a fault planted in the bench's model beside the kit's model
+     - the comparison fails on the first read that differs

@@ -91,3 +91,17 @@ run is in the file named in the first column.
      - 0
      - 0
      - 3.942, 51.4%
+   * - ``eco-01.rst``
+     - 7947b47
+     - release 1.1: the self-test as an ECO on ``route-07``, GDS, SIGNOFF
+       PASS of ``siarnaq_adr-selftest`` after the bench's fault package was
+       mended, own checks PASS
+     - +0.344
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 3.942, 52.4%
+
+The hand-off records ``abstract-02`` and ``models-02`` and the release
+records ``release-1.0`` and ``release-1.1`` stand beside these.

@@ -16,3 +16,21 @@ siarnaq_adr,setup_slack_ns,1.09023
 siarnaq_adr,synth_cells,20057
 siarnaq_adr,timed_endpoints,29554
 siarnaq_adr,wire_length_um,1.66937e+06
+siarnaq_adr-selftest,bench_dropped_beats,0
+siarnaq_adr-selftest,bench_ingest_msps,920
+siarnaq_adr-selftest,bench_selftest_cycles,10256
+siarnaq_adr-selftest,bench_step_cycles,9
+siarnaq_adr-selftest,bench_tile_cycles,1055
+siarnaq_adr-selftest,cell_area_um2,515384
+siarnaq_adr-selftest,core_area_um2,3.85387e+06
+siarnaq_adr-selftest,die_area_um2,3.94191e+06
+siarnaq_adr-selftest,excepted_endpoints,13365
+siarnaq_adr-selftest,exceptions,15
+siarnaq_adr-selftest,hold_slack_ns,0.054735
+siarnaq_adr-selftest,max_delays_ns,8.695
+siarnaq_adr-selftest,period_ns,8.695
+siarnaq_adr-selftest,power_mw,54.6265
+siarnaq_adr-selftest,setup_slack_ns,0.343924
+siarnaq_adr-selftest,synth_cells,21267
+siarnaq_adr-selftest,timed_endpoints,33182
+siarnaq_adr-selftest,wire_length_um,1.92756e+06

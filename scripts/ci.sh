@@ -31,6 +31,7 @@ step eco-four-state make eco-bench-four-state
 step eco-two-engines make eco-bench-engines2
 step eco-synthesis make eco-synth
 step eco-macros python3 scripts/check_macros.py build/eco/synth/siarnaq_adr.v
+step eco-equivalence make eco-equiv ECO_EQUIV_NETLIST=build/eco/synth/siarnaq_adr.v
 step eco-early signoff run $selftest --early build/eco/synth/siarnaq_adr.v --out build/signoff/ci-selftest-early
 
 finish
