@@ -104,4 +104,6 @@ run is in the file named in the first column.
      - 3.942, 52.4%
 
 The hand-off records ``abstract-02`` and ``models-02`` and the release
-records ``release-1.0`` and ``release-1.1`` stand beside these.
+records ``release-1.0`` and ``release-1.1`` stand beside these. The release
+run of 1.1 (commit 0c75cb2) rebuilt both layouts with the figures of
+``route-07`` and ``eco-01``.
