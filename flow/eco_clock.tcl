@@ -177,6 +177,9 @@ foreach record $clock_records {
   dict lappend groups [list $branch $wrapper_of_inst] [list $inst $pin]
 }
 
+# A later ECO names its buffers apart from those of the one before.
+set ::name_prefix [expr {[info exists ::env(ECO_NAME_PREFIX)] ? $::env(ECO_NAME_PREFIX) : "eco"}]
+
 # Give each group leaf buffers of its own, at most ECO_LEAF_SIZE flops each, by position.
 # A branch without room for them gets a buffer of its own in between; a full one passes them
 # to the net above it, so that the leaves keep the depth of the branch's own.
@@ -190,8 +193,8 @@ proc new_clock_buffer {input_net x y {master_name ""}} {
   global block db leaf_master counter added_buffers new_cells
   incr counter
   set master [expr {$master_name eq "" ? $leaf_master : [$db findMaster $master_name]}]
-  set inst [odb::dbInst_create $block $master eco_clock_buffer_$counter]
-  set net [odb::dbNet_create $block eco_clock_net_$counter]
+  set inst [odb::dbInst_create $block $master ${::name_prefix}_clock_buffer_$counter]
+  set net [odb::dbNet_create $block ${::name_prefix}_clock_net_$counter]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input_net
   [$inst findITerm X] connect $net

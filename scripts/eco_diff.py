@@ -36,7 +36,8 @@ def unit_of(name):
 class Design:
     """The routed netlist, edited in place, with the new synthesis as the source of new logic."""
 
-    def __init__(self, routed, new, cells, signatures):
+    def __init__(self, routed, new, cells, signatures, prefix="eco_"):
+        self.prefix = prefix
         self.routed = routed
         self.new = new
         self.cells = cells
@@ -63,7 +64,7 @@ class Design:
 
     def fresh_net(self):
         self.counter += 1
-        name = f"eco_net_{self.counter}"
+        name = f"{self.prefix}net_{self.counter}"
         self.new_nets.append(name)
         return name
 
@@ -128,7 +129,7 @@ class Design:
             raise RuntimeError(f"the new synthesis has no gate for signature {key[:2]}")
         instance, output = self.new_drivers[signature]
         cell_name, pins = self.new.instances[instance]
-        name = "eco_" + instance
+        name = self.prefix + instance
         net = self.fresh_net()
         result = ("net", net)
         self.provided[signature] = result
@@ -144,7 +145,7 @@ class Design:
         if source[0] == "const":
             master, output = TIE_CELL[source[1]]
             self.counter += 1
-            tie = f"eco_tie_{self.counter}"
+            tie = f"{self.prefix}tie_{self.counter}"
             net = self.fresh_net()
             self.new_cells[tie] = (master, {output: net}, None)
             return net
@@ -381,6 +382,7 @@ def main():
     parser.add_argument("--patterns", type=int, default=20000, help="random patterns that tell cones apart")
     parser.add_argument("--work", required=True, help="folder for the proof's files")
     parser.add_argument("--abc", default="yosys-abc", help="ABC, for the proof of cones mapped anew")
+    parser.add_argument("--prefix", default="eco_", help="start of the names of new cells and nets")
     arguments = parser.parse_args()
     start = time.time()
 
@@ -451,7 +453,7 @@ def main():
     say(f"{len(mismatched)} unchanged endpoints differ in structure between the first synthesis and the routed design "
         "(restructured by repair), left as they are")
 
-    design = Design(routed, new, cells, signatures)
+    design = Design(routed, new, cells, signatures, arguments.prefix)
     design.index_new_drivers(new_signatures)
 
     # registers, clock gates and macros that come or go
