@@ -34,6 +34,8 @@ include flow/fill.mk
 include flow/timing_reports.mk
 include eco/eco.mk
 include flow/eco.mk
+include eco/tapeout/eco.mk
+include flow/tapeout.mk
 
 .PHONY: ci
 ci:
