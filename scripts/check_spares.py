@@ -1,0 +1,120 @@
+#!/usr/bin/env python3
+"""Spare cell groups of a placed DEF"""
+
+import argparse
+import math
+import re
+import sys
+from collections import defaultdict
+
+from tapeout_layout import pin_nets, read_def, read_lef
+
+SKIPPED_KINDS = ("CORE SPACER", "CORE ANTENNACELL", "CORE WELLTAP", "ENDCAP")
+GROUP = re.compile(r"spare_(g\d+)_")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file", help="placed or routed DEF")
+    parser.add_argument("--lef", action="append", required=True, help="LEF with the cells (repeat)")
+    parser.add_argument("--limit", type=float, required=True, help="most distance in um to a group's centre")
+    arguments = parser.parse_args()
+
+    masters, _ = read_lef(arguments.lef)
+    design = read_def(arguments.def_file)
+    nets = pin_nets(design)
+    print(f"check_spares: {len(design.components)} components in {arguments.def_file}")
+    failures = []
+
+    def center(name):
+        master_name, x, y, orient, status = design.components[name]
+        if master_name not in masters:
+            sys.exit(f"check_spares: no LEF master {master_name} for {name}")
+        if x is None:
+            failures.append(f"{name} is not placed")
+            return None
+        master = masters[master_name]
+        return x + master.width / 2, y + master.height / 2
+
+    # groups and their centres
+    groups = defaultdict(list)
+    for name in design.components:
+        if name.startswith("spare_"):
+            match = GROUP.match(name)
+            if not match:
+                failures.append(f"{name} names no group")
+                continue
+            groups[match.group(1)].append(name)
+    if not groups:
+        sys.exit("check_spares: FAIL, the DEF holds no spare cells")
+    centres = {}
+    for group, members in sorted(groups.items()):
+        points = [point for point in map(center, members) if point]
+        if points:
+            centres[group] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+
+    # every input tied low by the group's tie, every flip-flop clocked
+    drivers = {}
+    for net, pins in design.nets.items():
+        for instance, pin in pins:
+            if instance in design.components:
+                master = masters.get(design.components[instance][0])
+                if master and master.directions.get(pin) == "output":
+                    drivers[net] = (instance, pin)
+    flops = 0
+    for group, members in groups.items():
+        for name in members:
+            master = masters[design.components[name][0]]
+            for pin, direction in master.directions.items():
+                if direction != "input":
+                    continue
+                net = nets.get((name, pin))
+                if pin == "CLK":
+                    flops += 1
+                    if net is None or net not in drivers:
+                        failures.append(f"spare flip-flop {name} has no clock net")
+                    continue
+                driver = drivers.get(net) if net else None
+                if driver is None or not driver[0].startswith(f"spare_{group}_") or driver[1] != "L_LO":
+                    failures.append(f"{name}/{pin} is not tied low by its group's tie (net {net}, driver {driver})")
+
+    # distance from every logic cell to the nearest group centre
+    distances = []
+    worst_cell = None
+    for name, (master_name, x, y, orient, status) in design.components.items():
+        master = masters.get(master_name)
+        if master is None:
+            sys.exit(f"check_spares: no LEF master {master_name} for {name}")
+        if name.startswith("spare_") or master.kind.startswith("BLOCK") or master.kind.startswith(SKIPPED_KINDS):
+            continue
+        if "decap" in master_name or "fill" in master_name or "tap" in master_name or "antenna" in master_name:
+            continue
+        point = center(name)
+        if point is None:
+            continue
+        distance = min(math.hypot(point[0] - cx, point[1] - cy) for cx, cy in centres.values())
+        if worst_cell is None or distance > worst_cell[1]:
+            worst_cell = (name, distance, point)
+        distances.append(distance)
+    if not distances:
+        sys.exit("check_spares: FAIL, the DEF holds no logic cells")
+    distances.sort()
+    percentile = distances[min(len(distances) - 1, math.ceil(0.99 * len(distances)) - 1)]
+    print(f"check_spares: {len(groups)} groups, {sum(map(len, groups.values()))} spare cells, {flops} spare flip-flops")
+    print(f"check_spares: {len(distances)} logic cells, distance to the nearest group: "
+          f"worst {worst_cell[1]:.1f} um ({worst_cell[0]} at {worst_cell[2][0]:.1f} {worst_cell[2][1]:.1f}), "
+          f"99th percentile {percentile:.1f} um, limit {arguments.limit:.1f} um")
+    if worst_cell[1] > arguments.limit:
+        failures.append(f"{worst_cell[0]} is {worst_cell[1]:.1f} um from the nearest group, over {arguments.limit} um")
+
+    for failure in failures[:20]:
+        print(f"check_spares: {failure}")
+    if failures:
+        print(f"check_spares: FAIL, {len(failures)} faults")
+        return 1
+    print("check_spares: PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
