@@ -277,6 +277,16 @@ Registers
      - bit 0 ``DONE``, bit 1 ``FAIL`` (any macro failed), bits 25:16
        ``MACRO_FAIL``, one bit for each macro in the order of the self-test's
        macro table; cleared by a write of ``START``
+   * - 0x050
+     - ``REVISION``
+     - RO
+     - 7:0
+     - 0x12
+     - release of the layout as two BCD digits (0x12 is release 1.2)
+
+Offsets 0x048 and 0x04C are not in the table and answer ERROR. ``REVISION``
+is held in tie cells, one tie-high and one tie-low cell for each bit, so a
+metal-only change of the layout can change it (see the integration notes).
 
 Unused bits read 0 and ignore writes. The settings registers (``POST`` to
 ``PERSIST``) hold what you wrote, whether or not the core has taken it. The
@@ -399,9 +409,23 @@ What the ports do
      - hold low
      - hold low
 
-With ``test_mode`` high the hold and the macros' BIST enables are forced
-off, so scan sees the design without the self-test, plus the self-test's
-registers in the chains.
+Test mode
+~~~~~~~~~
+
+``test_mode`` high is for the tester. It forces three things, whatever the
+self-test's registers hold:
+
+- every macro's ``A_BIST_EN`` (and ``B_BIST_EN`` on the raster macros) is low,
+  so each macro takes its functional pins and the BIST pins are never used;
+- the core hold is low, so the engines, the pyramid and the raster link run as
+  without a self-test;
+- the core reset synchronizers are bypassed, so ``core_rst_n`` resets every
+  core register directly.
+
+A write of ``SELFTEST`` = 1 with ``test_mode`` high is still taken, and the
+sequencer runs its march, but no macro sees it. ``SELFTEST_RESULT`` is then
+meaningless. Run the self-test with ``test_mode`` low. Scan sees the design
+without the self-test, plus the self-test's registers in the chains.
 
 After the test the core's counters (``BEATS``, ``RECORDS``, ``TIMING``,
 ``LOADS``) start again from 0, as after a core reset.
