@@ -243,29 +243,34 @@ diff -ruN a/model/cases.py b/model/cases.py
 diff -ruN a/tb/adr_sram_faults.sv b/tb/adr_sram_faults.sv
 --- a/tb/adr_sram_faults.sv
 +++ b/tb/adr_sram_faults.sv
-@@ -18,6 +18,14 @@
+@@ -18,6 +18,17 @@
    int    claimed = 0;
    int    effects = 0;
  
 +  // The BIST enables of the macro models. Each model adds its pins to
 +  // bist_pins, and counts in bist_high those high or unknown and in bist_rises
-+  // every rise, so that the bench can watch them under test_mode.
++  // every rise, so that the bench can watch them under test_mode. The state
++  // of each pin is kept here by its name, since a model's own flag may be
++  // set again by its initializer after a change at time zero.
 +  int    bist_pins = 0;
 +  int    bist_high = 0;
 +  int    bist_rises = 0;
 +  string bist_last = "";
++  bit    bist_state [string];
 +
    // Split an instance path into its scopes, without the escapes and spaces of
    // a flattened netlist name
    function automatic void scopes(input string path, output string names[$]);
-@@ -65,4 +73,19 @@
+@@ -65,4 +76,21 @@
      return 1'b0;
    endfunction
  
 +  // Follow one BIST_EN pin of a macro model
-+  function automatic void bist_follow(input string pin, inout bit high, input logic enable);
++  function automatic void bist_follow(input string pin, input logic enable);
++    bit high;
 +    bit now_high;
 +
++    high = bist_state.exists(pin) ? bist_state[pin] : 1'b0;
 +    now_high = enable !== 1'b0;
 +    if (now_high && !high) begin
 +      bist_high++;
@@ -274,7 +279,7 @@ diff -ruN a/tb/adr_sram_faults.sv b/tb/adr_sram_faults.sv
 +    end else if (!now_high && high) begin
 +      bist_high--;
 +    end
-+    high = now_high;
++    bist_state[pin] = now_high;
 +  endfunction
 +
  endpackage
@@ -411,40 +416,33 @@ diff -ruN a/tb/siarnaq_adr_tb.sv b/tb/siarnaq_adr_tb.sv
 diff -ruN a/tb/sram_1p512x64_model.sv b/tb/sram_1p512x64_model.sv
 --- a/tb/sram_1p512x64_model.sv
 +++ b/tb/sram_1p512x64_model.sv
-@@ -28,7 +28,14 @@
-   bit    planted = 1'b0;
+@@ -29,6 +29,11 @@
    int    serial_seen = 0;
  
-+  bit    bist_high = 1'b0;
-+
    initial path = $sformatf("%m");
 +  initial adr_sram_faults::bist_pins++;
 +
 +  // Tell the bench of every change of BIST_EN
 +  always @(A_BIST_EN)
-+    adr_sram_faults::bist_follow({path, ".A_BIST_EN"}, bist_high, A_BIST_EN);
++    adr_sram_faults::bist_follow($sformatf("%m.A_BIST_EN"), A_BIST_EN);
  
    // BIST_EN selects every input of the port, the clock included
    wire        clock   = (A_BIST_EN == 1'b1) ? A_BIST_CLK  : A_CLK;
 diff -ruN a/tb/sram_2p512x32_model.sv b/tb/sram_2p512x32_model.sv
 --- a/tb/sram_2p512x32_model.sv
 +++ b/tb/sram_2p512x32_model.sv
-@@ -47,7 +47,18 @@
-   bit    planted = 1'b0;
+@@ -48,6 +48,14 @@
    int    serial_seen = 0;
  
-+  bit    a_bist_high = 1'b0;
-+  bit    b_bist_high = 1'b0;
-+
    initial path = $sformatf("%m");
 +  initial adr_sram_faults::bist_pins += 2;
 +
 +  // Tell the bench of every change of either BIST_EN
 +  always @(A_BIST_EN)
-+    adr_sram_faults::bist_follow({path, ".A_BIST_EN"}, a_bist_high, A_BIST_EN);
++    adr_sram_faults::bist_follow($sformatf("%m.A_BIST_EN"), A_BIST_EN);
 +
 +  always @(B_BIST_EN)
-+    adr_sram_faults::bist_follow({path, ".B_BIST_EN"}, b_bist_high, B_BIST_EN);
++    adr_sram_faults::bist_follow($sformatf("%m.B_BIST_EN"), B_BIST_EN);
  
    // Each port's BIST_EN selects every input of that port, its clock included
    wire        a_clock   = (A_BIST_EN == 1'b1) ? A_BIST_CLK  : A_CLK;
