@@ -13,9 +13,12 @@ export SPARE_REACH := 150
 # groups on one tap, few enough that its leaves lie close together
 TAPEOUT_LEAF_SIZE := 2
 export SPARE_GROUPS_PER_NET := 4
+# Repair of the nets that reach new cells aims at this setup slack, since the read cones load
+# release 1.1's address decode gates, which cut the AHB inputs' setup from +0.90 to +0.21 ns.
+TAPEOUT_SETUP_MARGIN := 0.7
 # decap goes on clean sites within this distance of a macro supply pin or a clock cell, in um
 export DECAP_NEAR := 20
-TAPEOUT_SETTINGS := SPARE_PITCH SPARE_REACH SPARE_GROUPS_PER_NET DECAP_NEAR TAPEOUT_LEAF_SIZE
+TAPEOUT_SETTINGS := SPARE_PITCH SPARE_REACH SPARE_GROUPS_PER_NET DECAP_NEAR TAPEOUT_LEAF_SIZE TAPEOUT_SETUP_MARGIN
 
 .PHONY: tapeout-synth
 
@@ -74,7 +77,7 @@ $(TAPEOUT_LAYOUT_DIR)/scan.hash: $(TAPEOUT_LAYOUT_DIR)/clock.hash FORCE
 	@$(STAMP) $@ flow/tapeout_scan.tcl flow/eco_common.tcl $<
 
 $(TAPEOUT_LAYOUT_DIR)/repair.hash: $(TAPEOUT_LAYOUT_DIR)/scan.hash FORCE
-	@$(STAMP) $@ flow/eco_repair.tcl flow/eco_common.tcl $<
+	@$(STAMP) $@ -s TAPEOUT_SETUP_MARGIN=$(TAPEOUT_SETUP_MARGIN) flow/eco_repair.tcl flow/eco_common.tcl $<
 
 $(TAPEOUT_LAYOUT_DIR)/route.hash: $(TAPEOUT_LAYOUT_DIR)/repair.hash FORCE
 	@$(STAMP) $@ flow/eco_route.tcl flow/eco_common.tcl $(PNR_ROUTE_HOOK) $<
@@ -104,7 +107,7 @@ $(TAPEOUT_LAYOUT_DIR)/3_scan.odb $(TAPEOUT_LAYOUT_DIR)/chains.txt &: $(TAPEOUT_L
 
 $(TAPEOUT_LAYOUT_DIR)/4_repair.odb: PNR_LOG = $(TAPEOUT_LAYOUT_DIR)/logs/repair.log
 $(TAPEOUT_LAYOUT_DIR)/4_repair.odb: $(TAPEOUT_LAYOUT_DIR)/repair.hash $(TAPEOUT_LAYOUT_DIR)/3_scan.odb
-	$(call TAPEOUT_PNR,flow/eco_repair.tcl,repair)
+	$(call TAPEOUT_PNR,flow/eco_repair.tcl,repair,ROUTE_SETUP_MARGIN=$(TAPEOUT_SETUP_MARGIN))
 
 $(TAPEOUT_LAYOUT_DIR)/5_route.odb: PNR_LOG = $(TAPEOUT_LAYOUT_DIR)/logs/route.log
 $(TAPEOUT_LAYOUT_DIR)/5_route.odb: $(TAPEOUT_LAYOUT_DIR)/route.hash $(TAPEOUT_LAYOUT_DIR)/4_repair.odb
@@ -142,10 +145,10 @@ tapeout-frozen-check: $(TAPEOUT_RESULT).def scripts/tapeout_frozen.py
 	diff -q $(TAPEOUT_LAYOUT_DIR)/frozen.toml $(TAPEOUT_FROZEN)
 	@echo "$(TAPEOUT_FROZEN) matches the tape-out ECO's change list"
 
-# GDS, merged as for release 1.0, and a picture with the spare groups marked
+# GDS, merged as for release 1.0, a picture, and one with the spare groups framed
 .PHONY: tapeout-gds tapeout-picture
 
-tapeout-gds: $(TAPEOUT_RESULT).gds $(TAPEOUT_RESULT).png
+tapeout-gds: $(TAPEOUT_RESULT).gds $(TAPEOUT_RESULT).png $(TAPEOUT_LAYOUT_DIR)/spares.png
 
 $(TAPEOUT_RESULT).gds: $(TAPEOUT_RESULT).def scripts/gds_pins.py
 	$(KLAYOUT_PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
@@ -157,14 +160,18 @@ $(TAPEOUT_RESULT).gds: $(TAPEOUT_RESULT).def scripts/gds_pins.py
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TAPEOUT_LAYOUT_DIR)/gds.log; exit $${PIPESTATUS[0]}
 	$(KLAYOUT_PYTHON) scripts/gds_pins.py $(TAPEOUT_LAYOUT_DIR)/merged.gds $@
 
-$(TAPEOUT_RESULT).png: $(TAPEOUT_RESULT).def flow/tapeout_image.tcl
-	ROUTE_DIR=$(TAPEOUT_LAYOUT_DIR) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/tapeout_image.tcl 2>&1 \
+$(TAPEOUT_RESULT).png: $(TAPEOUT_RESULT).def flow/route_image.tcl
+	ROUTE_DIR=$(TAPEOUT_LAYOUT_DIR) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/route_image.tcl 2>&1 \
 	  | tee $(TAPEOUT_LAYOUT_DIR)/image.log; exit $${PIPESTATUS[0]}
 
-# the README's picture, 3 um a pixel
-tapeout-picture: $(TAPEOUT_RESULT).def flow/tapeout_image.tcl
+$(TAPEOUT_LAYOUT_DIR)/spares.png: $(TAPEOUT_RESULT).gds $(TAPEOUT_RESULT).def scripts/spares_picture.py
+	$(KLAYOUT_PYTHON) scripts/spares_picture.py $(TAPEOUT_RESULT).gds $(TAPEOUT_RESULT).def $@
+
+# the README's pictures: the routed layout at 3 um a pixel, and the spare groups
+tapeout-picture: $(TAPEOUT_RESULT).def $(TAPEOUT_RESULT).gds flow/route_image.tcl scripts/spares_picture.py
 	ROUTE_DIR=$(TAPEOUT_LAYOUT_DIR) IMAGE_RESOLUTION=3.0 IMAGE_FILE=doc/images/routed.png QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -exit flow/tapeout_image.tcl > $(TAPEOUT_DIR)/doc_picture.log 2>&1
+	  openroad -no_init -exit flow/route_image.tcl > $(TAPEOUT_DIR)/doc_picture.log 2>&1
+	$(KLAYOUT_PYTHON) scripts/spares_picture.py $(TAPEOUT_RESULT).gds $(TAPEOUT_RESULT).def doc/images/spares.png
 
 # core_clk insertion delay, skew and SRAM clock lead over every sink, the spares' included
 .PHONY: tapeout-clock-check tapeout-timing tapeout-scan tapeout-equiv

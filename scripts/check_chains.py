@@ -5,7 +5,7 @@ import argparse
 import re
 import sys
 
-from eco_netlist import read_liberty, read_verilog
+from tapeout_layout import read_netlist, verdict
 
 SCAN_IN = re.compile(r"scan_in\[(\d+)\]$")
 
@@ -22,12 +22,8 @@ def main():
     parser.add_argument("--fabric-length", type=int, required=True, help="length of the chain on the fabric clock")
     arguments = parser.parse_args()
 
-    cells = {}
-    for path in arguments.liberty:
-        read_liberty(path, cells)
-    for path in arguments.macro_liberty:
-        read_liberty(path, cells, macro=True)
-    netlist = read_verilog(arguments.netlist, cells)
+    netlist = read_netlist(arguments.netlist, arguments.liberty, arguments.macro_liberty)
+    cells = netlist.cells
     print(f"check_chains: {len(netlist.instances)} instances in {arguments.netlist}")
 
     def cell_of(instance):
@@ -163,13 +159,7 @@ def main():
             failures.append(f"chain {index} ends on the synchronizer stage {members[-1]}")
     print(f"check_chains: {len(on_chain)} of {len(scan_flops)} scan flip-flops on {len(chains)} chains")
 
-    for failure in failures[:20]:
-        print(f"check_chains: {failure}")
-    if failures:
-        print(f"check_chains: FAIL, {len(failures)} faults")
-        return 1
-    print("check_chains: PASS")
-    return 0
+    return verdict("check_chains", failures)
 
 
 if __name__ == "__main__":

@@ -4,8 +4,7 @@
 import argparse
 import sys
 
-from eco_netlist import read_liberty, read_verilog
-from tapeout_layout import read_def, read_lef
+from tapeout_layout import read_def, read_lef, read_netlist, verdict
 
 BITS = 8
 TIES = {1: ("u_tie_hi", "sg13g2_tiehi", "L_HI"), 0: ("u_tie_lo", "sg13g2_tielo", "L_LO")}
@@ -23,12 +22,8 @@ def main():
     arguments = parser.parse_args()
     value = int(arguments.value, 0)
 
-    cells = {}
-    for path in arguments.liberty:
-        read_liberty(path, cells)
-    for path in arguments.macro_liberty:
-        read_liberty(path, cells, macro=True)
-    netlist = read_verilog(arguments.netlist, cells)
+    netlist = read_netlist(arguments.netlist, arguments.liberty, arguments.macro_liberty)
+    cells = netlist.cells
     masters, sites = read_lef(arguments.lef)
     if len(sites) != 1:
         sys.exit(f"check_revision: FAIL, the LEF gives {len(sites)} core sites, not one")

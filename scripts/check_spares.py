@@ -7,7 +7,7 @@ import re
 import sys
 from collections import defaultdict
 
-from tapeout_layout import pin_nets, read_def, read_lef
+from tapeout_layout import pin_nets, read_def, read_lef, verdict
 
 SKIPPED_KINDS = ("CORE SPACER", "CORE ANTENNACELL", "CORE WELLTAP", "ENDCAP")
 GROUP = re.compile(r"spare_(g\d+)_")
@@ -107,13 +107,7 @@ def main():
     if worst_cell[1] > arguments.limit:
         failures.append(f"{worst_cell[0]} is {worst_cell[1]:.1f} um from the nearest group, over {arguments.limit} um")
 
-    for failure in failures[:20]:
-        print(f"check_spares: {failure}")
-    if failures:
-        print(f"check_spares: FAIL, {len(failures)} faults")
-        return 1
-    print("check_spares: PASS")
-    return 0
+    return verdict("check_spares", failures)
 
 
 if __name__ == "__main__":

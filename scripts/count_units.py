@@ -38,9 +38,10 @@ def placed(path):
             if not inside or not line.lstrip().startswith("- "):
                 continue
             name, master = line.split()[1:3]
-            # cells of the ECO carry a prefix before their unit's name
-            if name.startswith("eco_"):
-                name = name[len("eco_"):]
+            # cells of the ECOs carry a prefix before their unit's name
+            for prefix in ("eco_", "tapeout_"):
+                if name.startswith(prefix):
+                    name = name[len(prefix):]
             if SKIPPED.match(name) or master.startswith("sg13g2_fill") or master.startswith("sg13g2_decap"):
                 continue
             unit = UNIT.match(name)
@@ -50,6 +51,8 @@ def placed(path):
                 counts["clock tree"] += 1
             elif REPAIR.match(name):
                 counts["repair buffers"] += 1
+            elif name.startswith("spare_"):
+                counts["spare cells"] += 1
             elif master.startswith("sg13g2_tie") and name.startswith("tie_"):
                 counts["tie cells"] += 1
             elif master == "sg13g2_antennanp" or name.startswith("ANTENNA"):

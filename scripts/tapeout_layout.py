@@ -2,6 +2,8 @@
 
 import re
 
+from eco_netlist import read_liberty, read_verilog
+
 
 class Master:
     def __init__(self, name):
@@ -120,3 +122,24 @@ def pin_nets(design):
         for pin in pins:
             nets[pin] = net
     return nets
+
+
+def read_netlist(path, liberty, macro_liberty):
+    """A flat netlist with the cells of the standard-cell and macro libraries."""
+    cells = {}
+    for library in liberty:
+        read_liberty(library, cells)
+    for library in macro_liberty:
+        read_liberty(library, cells, macro=True)
+    return read_verilog(path, cells)
+
+
+def verdict(name, failures):
+    """Print the faults of a check and its verdict; the exit status."""
+    for failure in failures[:20]:
+        print(f"{name}: {failure}")
+    if failures:
+        print(f"{name}: FAIL, {len(failures)} faults")
+        return 1
+    print(f"{name}: PASS")
+    return 0
