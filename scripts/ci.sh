@@ -8,6 +8,7 @@ source scripts/steps.sh
 
 config=signoff/siarnaq_adr.toml
 selftest=signoff/siarnaq_adr_selftest.toml
+tapeout=signoff/siarnaq_adr_tapeout.toml
 placed=build/place/siarnaq_adr.placed
 
 # release 1.0, the frozen design
@@ -33,5 +34,16 @@ step eco-synthesis make eco-synth
 step eco-macros python3 scripts/check_macros.py build/eco/synth/siarnaq_adr.v
 step eco-equivalence make eco-equiv ECO_EQUIV_NETLIST=build/eco/synth/siarnaq_adr.v
 step eco-early signoff run $selftest --early build/eco/synth/siarnaq_adr.v --out build/signoff/ci-selftest-early
+
+# release 1.2, the tape-out patches on top of release 1.1's
+step tapeout-sources make tapeout-src
+step tapeout-vectors make tapeout-cases-check
+step tapeout-function signoff run $tapeout --only lock,design,bench,coverage,mutants --out build/signoff/ci-tapeout
+step tapeout-four-state make tapeout-bench-four-state
+step tapeout-two-engines make tapeout-bench-engines2
+step tapeout-synthesis make tapeout-synth
+step tapeout-macros python3 scripts/check_macros.py build/tapeout/synth/siarnaq_adr.v
+step tapeout-equivalence make tapeout-equiv TAPEOUT_EQUIV_NETLIST=build/tapeout/synth/siarnaq_adr.v
+step tapeout-early signoff run $tapeout --early build/tapeout/synth/siarnaq_adr.v --out build/signoff/ci-tapeout-early
 
 finish

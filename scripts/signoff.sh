@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Full build and sign-off of both releases
+# Full build and sign-off of the three releases
 
 set -u
 cd "$(dirname "$0")/.."
@@ -8,6 +8,7 @@ source scripts/steps.sh
 
 routed=build/route/siarnaq_adr
 eco=build/eco/layout/siarnaq_adr
+tapeout=build/tapeout/layout/siarnaq_adr
 
 # release 1.0, rebuilt from the frozen files
 step layout make gds handoff
@@ -39,5 +40,25 @@ step eco-exceptions make exceptions-report ROUTED=$eco EXCEPTIONS_DIR=build/eco/
 step eco-models make eco-models-check
 step eco-abstract make eco-abstract-check
 step eco-units python3 scripts/count_units.py build/eco/synth/units.rpt $eco.def
+
+# release 1.2, the tape-out ECO on the release 1.1 database
+step tapeout-layout make tapeout-layout tapeout-gds tapeout-handoff
+step tapeout-frozen make tapeout-frozen-check
+step tapeout-sign-off signoff run signoff/siarnaq_adr_tapeout.toml ${SIGNOFF_ARGS:-}
+step tapeout-equivalence make tapeout-equiv
+step tapeout-scan-shift make tapeout-scan
+step tapeout-reset-known make gate-reset GATE_NETLIST=$tapeout.v GATE_DIR=build/tapeout/gatesim
+step tapeout-clock make tapeout-clock-check
+step tapeout-utilization python3 scripts/check_floorplan.py $tapeout.def flow/flow.mk
+step tapeout-macros python3 scripts/check_macros.py $tapeout.v
+step tapeout-timing make tapeout-timing
+step tapeout-raster-loop python3 scripts/check_raster_loop.py build/tapeout/layout/reports/timing_tapeout_func.rpt.raster_loop
+step tapeout-exceptions make exceptions-report ROUTED=$tapeout EXCEPTIONS_DIR=build/tapeout/exceptions
+step tapeout-models make tapeout-models-check
+step tapeout-abstract make tapeout-abstract-check
+step tapeout-units python3 scripts/count_units.py build/tapeout/synth/units.rpt $tapeout.def
+step tapeout-spares make tapeout-spares-check
+step tapeout-chains make tapeout-chains-check
+step tapeout-revision make tapeout-revision-check
 
 finish
