@@ -150,7 +150,9 @@ tight, and feasible only with a trunk of large buffers 600 to 800 um apart.
 
 The self-test of release 1.1 was reviewed in the same way, against the
 requirements and the plan's section on the self-test, before its RTL was
-written. Bench runs named ``selftest/NAME`` are ``+test=NAME +suite=selftest``.
+written. Rows T1 to T5 are the findings on the tape-out changes of release
+1.2. Bench runs named ``selftest/NAME`` are ``+test=NAME +suite=selftest``,
+and those named ``tapeout/NAME`` are ``+test=NAME +suite=tapeout``.
 
 .. list-table::
    :header-rows: 1
@@ -210,11 +212,61 @@ written. Bench runs named ``selftest/NAME`` are ``+test=NAME +suite=selftest``.
      - ECO run record ``eco-01``: clock-tree cells added, worst fanout,
        insertion delay and skew over every sink, and the SRAM lead, before
        and after
+   * - T1
+     - high
+     - The spare flip-flops had their clock pins tied low. The sign-off's
+       constrained check reads them as register clock pins without a clock
+       and fails, and a later fix could not use a spare flop as a register
+       without a new clock wire.
+     - Every spare flop is a clock sink on a leaf buffer of its own, added by
+       release 1.1's tap method. The new clock cells are listed as exceptions
+       to the kept clock tree in the sign-off's frozen list.
+     - the sign-off's constrained and clock checks on the release 1.2
+       layout; ``make tapeout-clock-check``: insertion delay, skew and SRAM
+       lead over every sink, the spares included
+   * - T2
+     - medium
+     - ``REVISION`` at 0x04C would answer OKAY to the read at which the frozen
+       ``selftest/registers`` expects ERROR.
+     - ``REVISION`` is at 0x050.
+     - every run of release 1.1, unchanged, on the release 1.2 RTL;
+       ``tapeout/registers``
+   * - T3
+     - high
+     - Synthesis folded a tie cell into the read logic, and the ECO's
+       difference step read a tie output as a constant. Six bits that read 0
+       kept the read cone of release 1.1 and had no tie pair.
+     - The ties are under ``dont_touch``, each wrapper output is a leaf of
+       the difference step, both ties are copied by name and every read cone
+       is changed. ``scripts/check_revision.py`` reads the tie pairs.
+     - ``make tapeout-revision-check`` on the release 1.2 netlist and DEF;
+       ``make tapeout-equiv``, the ECO netlist against the patched RTL
+   * - T4
+     - high
+     - Release 1.1 was filled after routing, so Metal1 wires and Via1 pads
+       lie over free sites. A decoupling cell on such a site would short or
+       crowd them.
+     - Decoupling cells go only on sites that no routed Metal1 or Via1 shape
+       touches, plain fill goes elsewhere, and no wire of release 1.1 moves.
+     - the sign-off's routing, LVS and DRC on the release 1.2 layout; run
+       record ``tapeout-01``: the decoupling cell count and the free and
+       clean sites
+   * - T5
+     - medium
+     - Seven equal chains of 557 registers, as first estimated, leave core
+       registers off scan, since the core holds 4,105 and each chain needs 586
+       or 587. Relinking a chain also changes the load and route of
+       functional Q nets.
+     - Chains of 586 and 587. The relinked Q nets and scan-out drivers are
+       rerouted and timed again in ``func`` and ``shift``, and are counted in
+       ``nets_rerouted``. No chain ends on a first stage.
+     - the scan shift simulation (``make tapeout-scan``); ``make
+       tapeout-chains-check``; the sign-off's slack in both modes
 
-The review found these sound: tying each ``*_BIST_CLK`` to the functional
-clock net (the pins are 1.5 um apart and ``DOUT`` is timed from the
-functional clock), switching ``*_BIST_EN`` with one idle cycle on both sides,
-the settings hand-over under the hold at every phase, scan with
+For the self-test the review found these sound: tying each ``*_BIST_CLK`` to
+the functional clock net (the pins are 1.5 um apart and ``DOUT`` is timed from
+the functional clock), switching ``*_BIST_EN`` with one idle cycle on both
+sides, the settings hand-over under the hold at every phase, scan with
 ``test_mode`` forcing the hold and the enables off, 18 BIST ports and 384
 compared bits, a march of 10,240 cycles, the extra load on ``DOUT``, room for
 the compare cells, no hold risk on ``DOUT`` (2.4 ns clock-to-output at the

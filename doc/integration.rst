@@ -198,7 +198,7 @@ and lower it for the capture edge. ``shift.sdc`` times both edges of
 ``scan_en`` against a quarter of the 40 ns period. ``test_mode`` lets the
 reset ports drive every register directly, so assert and release them with
 the clocks stopped. The SRAMs are held idle while ``scan_en`` is high, and
-their BIST ports are tied off inside the block.
+``test_mode`` holds their BIST enables low.
 
 Memory test
 -----------
@@ -218,8 +218,11 @@ Run it in either of two ways:
   or expect the block to re-arm after it.
 - From the tester, in functional mode, with ``scan_en`` and ``test_mode``
   low and both clocks running: the same AHB write and reads, driven as
-  patterns. With ``test_mode`` high the self-test is held off and its
-  registers are only part of the scan chains.
+  patterns. With ``test_mode`` high every BIST enable and the core hold
+  stay low (interface document, section Test mode). A test started then
+  runs its march but reaches no macro, and ``SELFTEST_RESULT`` means
+  nothing. Under scan the self-test's registers are only part of the
+  chains.
 
 A test takes 10,240 core cycles of march and about 10,256 from the write of
 ``START`` to the first read that shows ``DONE`` (89 us at 115 MHz, bench
@@ -339,3 +342,147 @@ self-test covers those in the arrays. What neither the self-test nor these
 patterns cover is the delay pins, port A's write path and port B's read
 path of the raster macros, ``u_mem0``'s byte mask when inactive, data
 retention, and read margins beyond the core clock.
+
+Tape-out database
+-----------------
+
+Release 1.2 is the database for tape-out. It was made as a second ECO on the
+routed database of release 1.1 and adds spare cells, the ``REVISION``
+register, shorter core scan chains and decoupling cells. Decoupling cells
+and fill aside, the ECO adds 1,212 cells to release 1.1 and removes 101, moves
+and resizes none, and reroutes 1,068 nets (figures of the sign-off's frozen
+check). The block now holds 29,702 placed cells at 52.9% utilization, against
+28,583 cells and 52% in release 1.1.
+
+The spare flip-flops are ``core_clk`` sinks, so the core clock reaches 4,245
+sinks. On the ECO's own extracted wires its insertion delay is 1.963 ns and
+its skew 0.463 ns, within the bounds given under Clocks and resets.
+
+Spare cells
+~~~~~~~~~~~
+
+The block holds 61 spare groups, ``spare_g00`` to ``spare_g60``, of 14 cells
+each, 854 cells in all. Each group contains these cells, named after the
+group (``NN`` is its number):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Instances
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``,
+       ``sg13g2_dfrbp_1``
+     - two each
+     - ``spare_gNN_nand2_1_a`` and ``spare_gNN_nand2_1_b``, and so on
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_xor2_1``,
+       ``sg13g2_mux2_1``, ``sg13g2_buf_4``
+     - one each
+     - ``spare_gNN_a21oi_1`` and so on
+   * - ``sg13g2_tielo``
+     - one
+     - ``spare_gNN_tielo``, driving the net ``spare_gNN_low``
+
+Every gate input and the D and ``RESET_B`` pins of both flip-flops are on the
+group's tie-low net, 26 pins a group, and every output is open. The two
+flip-flops of a group hang on a ``core_clk`` leaf buffer of their own
+(``tapeout_clock_buffer_*``), and at most four groups share one tap of the
+tree. The ECO added 81 clock buffers for them. With their reset held low the
+flip-flops hold 0.
+
+The groups were chosen from a 50 um lattice over the standard-cell rows so
+that every logic cell has a group within 150 um. Over the 28,834 logic cells
+the worst distance is 142.7 um and the 99th percentile 128.6 um. A 200 um grid
+would have put points inside the macros and channels. The spares stand only
+on free sites that no routed Metal1 or Via1 shape of release 1.1 touches, and
+they are fixed. ``build/tapeout/layout/reports/spares.txt`` lists every group
+with its centre and cells, and the picture below frames each group.
+
+.. image:: images/spares.png
+
+For a metal-only fix:
+
+#. Pick the group nearest to the logic that you change, from the list or by
+   querying the instances ``spare_*`` in the layout.
+#. Disconnect the tie-low net from the inputs that you use and wire the cell
+   in.
+#. Leave the unused spares tied.
+
+A spare flip-flop is already clocked, so it needs no new clock wire.
+
+Revision
+~~~~~~~~
+
+Read the release at ``REVISION`` (0x050). It reads 0x12 in release 1.2. Each
+of the eight bits comes from an ``adr_revision_bit`` wrapper that holds a
+``sg13g2_tiehi`` and a ``sg13g2_tielo`` under ``dont_touch``
+(``u_regs.g_revision[i].u_bit.u_tie_hi`` and ``u_tie_lo``), and the read
+multiplexer takes the output of the tie that gives the bit's value. Both
+cells of a pair abut in one row next to the read logic. Bit 0 is at
+(363.84, 309.96) um.
+
+To change a bit by metal only, move the multiplexer's input net from the
+output of one tie to the output of the other. The unused tie's output pin is
+open, so the change needs Metal1, Via1 and the layers above only.
+
+Scan chains
+~~~~~~~~~~~
+
+The seven ``core_clk`` chains were cut again along the serpentine in which
+they were first stitched, so each holds 586 or 587 of the 4,105 core
+registers. The ``fabric_clk`` chain is unchanged. The order of every chain,
+from ``scan_in``, is in ``build/tapeout/layout/chains.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Registers in release 1.1
+     - Registers in release 1.2
+   * - 0
+     - ``core_clk``
+     - 659
+     - 586
+   * - 1
+     - ``core_clk``
+     - 578
+     - 586
+   * - 2
+     - ``core_clk``
+     - 567
+     - 587
+   * - 3
+     - ``core_clk``
+     - 540
+     - 586
+   * - 4
+     - ``core_clk``
+     - 547
+     - 587
+   * - 5
+     - ``core_clk``
+     - 577
+     - 586
+   * - 6
+     - ``core_clk``
+     - 637
+     - 587
+   * - 7
+     - ``fabric_clk``
+     - 277
+     - 277
+
+Eighteen links moved (22 nets) and no hold buffer was needed. No chain ends
+on a synchronizer's first stage, and no spare flip-flop is on a chain. At
+25 MHz a pattern now shifts in 587 cycles, 23.48 us instead of 26.36 us, about
+11% faster.
+
+Decoupling cells
+~~~~~~~~~~~~~~~~
+
+The ECO placed 24,230 decoupling cells (14,792 ``sg13g2_decap_8`` and 9,438
+``sg13g2_decap_4``, 256,368 um2) within 20 um of a macro supply pin, a clock
+buffer or a clock gate. They stand only on clean free sites, which no routed
+Metal1 or Via1 shape covers. Of the 654,698 free sites, 564,404 are clean.
+The other free sites take plain fill, and no wire of release 1.1 moved.

@@ -962,3 +962,139 @@ bound the frozen check's figures at what the run needs: 3,097 cells added
 81 clock buffers and the repair's buffers), 1,341 removed (1,260 tie cells
 and 81 gates), none moved or resized, and 6,007 nets rerouted. Any later change of
 the ECO that needs more shows there first.
+
+Tape-out database
+-----------------
+
+Release 1.2 prepares the block for tape-out as a second ECO, on the routed
+database of release 1.1. It adds spare cells, decoupling capacitance beside
+the macros and the clock cells, a revision register that software can read,
+and chains of equal length. The patches of release 1.1 are frozen with the
+files of release 1.0. The new change is the pair ``eco/tapeout/rtl.patch`` and
+``eco/tapeout/tb.patch``, which make applies after them, and make rebuilds the
+databases of releases 1.0 and 1.1 before it edits the second. No port, pin,
+pin place, outline, macro place, grid shape or existing cell place changes.
+Release 1.2 is the database that a later metal-only change starts from.
+
+Spare groups
+~~~~~~~~~~~~
+
+A group holds fourteen cells: two each of ``sg13g2_nand2_1``,
+``sg13g2_nor2_1``, ``sg13g2_inv_1`` and ``sg13g2_dfrbp_1``, one each of
+``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_xor2_1``, ``sg13g2_mux2_1``
+and ``sg13g2_buf_4``, and the group's ``sg13g2_tielo``. Its cells are named
+``spare_gNN_`` followed by the cell, so that a later ECO finds them by query.
+Every gate input and every flip-flop's ``D`` and ``RESET_B`` hang on the
+group's tie-low (26 pins), so no input floats and no output toggles.
+
+A fix is only as local as its nearest group, so the groups are spread by the
+distance from each logic cell to a group, at most 150 um. On a plain 200 um
+grid, points fall into the macros and the channels between them, and 82
+groups would be needed. The groups are therefore taken from a 50 um lattice
+over the standard-cell rows, each time the point that reaches the most cells
+not yet within 150 um, and points found unneeded at the end are dropped. The
+rows hold 28,834 logic cells, which 61 groups reach within 142.7 um (99% within
+128.6 um): 854 cells, 2.9% of the placed cells. A group stands on free sites
+that no routed Metal1 or Via1 shape of release 1.1 touches, with the Metal1
+spacing as margin, so no wire moves for it, and its cells are fixed.
+
+A spare flip-flop is a clock sink with its data and reset low, so it holds 0,
+is clocked as the sign-off wants every register to be, and can take a
+register of a later fix without a new clock wire. The two flip-flops of a
+group share a leaf buffer of their own, and the leaves hang on taps added by
+the tap method of release 1.1 on the nets one buffer above the registers'
+leaves. At most four groups share a tap, because the method aims a tap's
+latest leaf at the middle of the tree and leaves spread further apart come
+out earlier. The tap may move an existing sink by at most 0.06 ns. Spares
+carry no scan and no ``dont_touch`` on the flip-flops, which the tree builder
+would stop on. The spare flip-flops and their 81 clock buffers are listed
+under ``[frozen] except`` for ``clock_tree``.
+
+Revision
+~~~~~~~~
+
+``REVISION`` (0x050) reads the release as two BCD digits, 0x12. Each bit
+comes from ``adr_revision_bit``, which instantiates a tie-high and a tie-low
+cell and drives its output from the one that its parameter names. Synthesis
+keeps hierarchy with logic moving across it, so both cells carry
+``dont_touch`` and the read multiplexer takes the wrapper's output as a live
+input. A metal-only change flips a bit by moving that input to the other cell.
+
+The difference step treats each wrapper's output as a leaf, like a register
+output, so all eight read cones count as changed, and both ties of every bit
+are copied by name. The layout puts each pair side by side in one row at the
+read logic and fixes it.
+
+Scan chains
+~~~~~~~~~~~
+
+The core chains hold 4,105 registers, which release 1.1 left at 659, 578,
+567, 540, 547, 577 and 637. Release 1.0 cut them from one serpentine over the
+core, so the seven chains in order still follow it. Release 1.2 cuts that
+sequence again into 586 or 587 registers, and moves a cut by one register
+where a chain would end on a synchronizer's first stage. Only the links at
+the cuts and at the scan ports change: 18 links on 22 nets. The fabric chain
+keeps its 277 registers, and the spare flip-flops are on no chain.
+
+Each scan input is fed from the Q net of the register before it, so a moved
+link adds or removes a load on a functional Q net. A link is moved at the
+first pin after which its cells serve the scan path alone, and on a net of
+the source's polarity, so that a buffer that also drives functional loads
+stays where it is. The relinked nets are rerouted and timed in ``func`` and
+``shift`` at both corners, and hold on them is repaired with every cell of
+the start held. The longest chain falls from 659 to 587 registers, so a
+pattern shifts in 23.48 us instead of 26.36 us at 25 MHz.
+
+Decoupling
+~~~~~~~~~~
+
+The fill of release 1.1 went in after detailed routing, and plain fill draws
+only the rails, so Metal1 wires and Via1 pads of release 1.1 stand over free
+sites. A decap cell has Metal1 supply shapes inside the row, so it goes only
+where a query on the routed wiring finds no Metal1 or Via1 shape over the
+cell, with the Metal1 spacing as margin. Decap is placed within 20 um of a
+macro's supply pins and of the clock buffers and gates, nearest first, and
+plain fill takes every other free site. Of 654,698 free sites, 564,404 are
+clean, and 24,230 decap cells (256,368 um2) go in. Static IR drop does not
+change, and a decap cell leaks under 1 nW.
+
+ECO method
+~~~~~~~~~~
+
+``make tapeout-layout`` runs these stages on the routed database of release
+1.1, each from the database of the one before. Stages 1, 2, 5 and 6 are
+release 1.1's scripts, run on the new folder. New cells and nets are named
+with the prefix ``tapeout_``, so that they never take the name of a cell of
+release 1.1.
+
+0. Spares. The groups are placed and tied, and a change list for their clock
+   pins is written.
+1. Edit. The patched sources are synthesized with the script of release 1.0.
+   The difference step compares that synthesis with release 1.1's and the
+   routed netlist, with release 1.0's register names where release 1.1's
+   synthesis named a register anew. The read cones of ``hrdata[7:0]``,
+   ``hresp`` and ``hreadyout`` change: 236 cells come in, the 16 ties among
+   them, and 101 go.
+2. Clock. The spare flip-flops get their leaves and taps.
+3. Chains. The revision ties are put side by side, and the core chains are
+   cut again.
+4. Repair. Only nets that reach new cells are repaired (49 buffers). The
+   read cones load the address decode gates of release 1.1, which cut the
+   AHB inputs' setup at the slow corner from +0.90 to +0.21 ns. Repair
+   therefore aims at +0.7 ns on those nets, which brings the path back to
+   +0.95 ns on the ECO's extracted wires.
+5. Route. The router works incrementally on the touched nets, then repairs
+   antennas and times the extracted wires.
+6. Decap. Decap and fill go in, and no wire moves.
+
+The sign-off configuration ``siarnaq_adr-tapeout`` includes the same locked
+limits, runs both modes at every corner, and holds the ECO to its start with
+a ``[frozen]`` table: ports, pins, pin order, outline, placement and clock
+tree. ``scripts/tapeout_frozen.py`` writes its ``except`` list (the 101 cells
+removed, the 81 clock buffers and the 122 spare flip-flops), and ``make
+tapeout-frozen-check`` fails when it differs from the layout's. The goals
+bound the frozen figures at what the run needs: 1,212 cells added (the 854
+spares, their 81 clock buffers, the read cones and the repair's buffers, with
+decap and fill not counted), 101 removed, none moved or resized, and
+1,068 nets rerouted (the read cones, the spares' tie and clock nets, the
+relinked chains and the nets that the router moved beside them).

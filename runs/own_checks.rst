@@ -111,3 +111,39 @@ the repository.
    * - the bench's macro models (``make eco-macro-models``)
      - a fault planted in the bench's model beside the kit's model
      - the comparison fails on the first read that differs
+   * - ``scripts/check_spares.py`` (``make tapeout-spares-check``)
+     - the release 1.2 DEF before the clock stage, and a trial layout whose
+       shared spare leaf stood 217.9 um from any group
+     - 122 ``spare flip-flop has no clock net`` faults, and
+       ``tapeout_clock_buffer_4 is 217.9 um from the nearest group, over
+       150.0 um``
+   * - ``scripts/check_chains.py`` (``make tapeout-chains-check``)
+     - the release 1.1 netlist, and a netlist with a chain flop renamed
+       ``spare_*`` and the last fabric flop renamed ``*.meta*``
+     - FAIL against 586 and 587 with the lengths 659 to 637, and a failure
+       of both rules on the copy
+   * - ``scripts/check_revision.py`` (``make tapeout-revision-check``)
+     - a tie pair placed 1.44 um apart, and ``--value 0x13``
+     - a failure on the pair, and a failure on bit 0
+   * - the release 1.2 bench, ``tapeout/test_mode``
+     - BIST enables not forced low by ``test_mode``
+     - ``18 BIST_EN pins high under test_mode``, in Verilator and four-state
+   * - the release 1.2 bench, ``tapeout/test_mode``
+     - the core hold not forced low by ``test_mode``
+     - ``read of 008 gave 00000000, expected 00000003``
+   * - the release 1.2 bench, ``tapeout/test_mode``
+     - the raster macro model not reporting its ``BIST_EN`` pins
+     - ``the macro models show 2 BIST_EN pins, 18 expected``
+   * - the release 1.2 bench, ``tapeout/registers``
+     - ``REVISION`` at 0x13, a write to ``REVISION`` reaching the register
+       file, 0x048 decoded as ``REVISION``
+     - ``read of 050 gave 00000013, expected 00000012``, ``read of 010 gave
+       00000123, expected 00000abc``, ``at 048: OKAY response, ERROR
+       expected``
+   * - the release 1.2 bench, ``tapeout/faults``
+     - the pyramid macros' fail bits swapped, bit 21 of the pyramid compare
+       masked
+     - ``gave 00020003 before the rise``, ``gave 00000001 before the rise``
+   * - ``make tapeout-cases-check``
+     - the model's ``REVISION`` at 0x13
+     - ``tapeout/registers/ahb.hex ... differ``, exit status 2
