@@ -377,12 +377,61 @@ dict for {name level} $depth {
   }
 }
 set usual_level [lindex [lsort -integer -stride 2 -index 1 -decreasing $leaf_pins] 0]
-set candidates {}
-dict for {name level} $parents {
-  if {$level >= $usual_level - 1} {
-    lappend candidates $name
+
+# A tap may climb from its branch towards the root. Where it reaches the net of a small tree
+# buffer that also clocks a macro, its load moves that macro's clock and the compare path beside
+# it, so branches below such a buffer are not offered.
+proc clocks_macro {net} {
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        return 1
+      }
+      if {[[$iterm getMTerm] getName] eq "A" && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      }
+    }
   }
+  return 0
 }
+
+proc below_small_macro_buffer {net} {
+  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || [$driver findITerm A] eq "NULL"} {
+      return 0
+    }
+    if {[[$driver getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2} && [clocks_macro $net]} {
+      return 1
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+set candidates {}
+set kept_off 0
+dict for {name level} $parents {
+  if {$level < $usual_level - 1} continue
+  if {[below_small_macro_buffer [$block findNet $name]]} {
+    incr kept_off
+    continue
+  }
+  lappend candidates $name
+}
+puts "spares: $kept_off clock nets below a small buffer that clocks a macro are not offered"
 set candidates [join [lsort $candidates]]
 puts "spares: register clock pins by tree level: $leaf_pins"
 

@@ -119,4 +119,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1068
+max = 1059
