@@ -350,13 +350,13 @@ Release 1.2 is the database for tape-out. It was made as a second ECO on the
 routed database of release 1.1 and adds spare cells, the ``REVISION``
 register, shorter core scan chains and decoupling cells. Decoupling cells
 and fill aside, the ECO adds 1,212 cells to release 1.1 and removes 101, moves
-and resizes none, and reroutes 1,068 nets (figures of the sign-off's frozen
+and resizes none, and reroutes 1,059 nets (figures of the sign-off's frozen
 check). The block now holds 29,702 placed cells at 52.9% utilization, against
 28,583 cells and 52% in release 1.1.
 
 The spare flip-flops are ``core_clk`` sinks, so the core clock reaches 4,245
-sinks. On the ECO's own extracted wires its insertion delay is 1.963 ns and
-its skew 0.463 ns, within the bounds given under Clocks and resets.
+sinks. On the ECO's own extracted wires its insertion delay is 1.996 ns and
+its skew 0.508 ns, within the bounds given under Clocks and resets.
 
 Spare cells
 ~~~~~~~~~~~
@@ -481,8 +481,8 @@ on a synchronizer's first stage, and no spare flip-flop is on a chain. At
 Decoupling cells
 ~~~~~~~~~~~~~~~~
 
-The ECO placed 24,230 decoupling cells (14,792 ``sg13g2_decap_8`` and 9,438
-``sg13g2_decap_4``, 256,368 um2) within 20 um of a macro supply pin, a clock
+The ECO placed 24,169 decoupling cells (14,737 ``sg13g2_decap_8`` and 9,432
+``sg13g2_decap_4``, 255,625 um2) within 20 um of a macro supply pin, a clock
 buffer or a clock gate. They stand only on clean free sites, which no routed
-Metal1 or Via1 shape covers. Of the 654,698 free sites, 564,404 are clean.
+Metal1 or Via1 shape covers. Of the 654,686 free sites, 564,490 are clean.
 The other free sites take plain fill, and no wire of release 1.1 moved.

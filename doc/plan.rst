@@ -1005,7 +1005,11 @@ group share a leaf buffer of their own, and the leaves hang on taps added by
 the tap method of release 1.1 on the nets one buffer above the registers'
 leaves. At most four groups share a tap, because the method aims a tap's
 latest leaf at the middle of the tree and leaves spread further apart come
-out earlier. The tap may move an existing sink by at most 0.06 ns. Spares
+out earlier. The tap may move an existing sink by at most 0.06 ns. A tap
+that climbs to the net of a small tree buffer (``sg13g2_buf_1`` or
+``sg13g2_buf_2``) that also clocks a macro moves that macro's clock and the
+compare path beside it, so the branches below such a buffer are not offered
+to the spares. Spares
 carry no scan and no ``dont_touch`` on the flip-flops, which the tree builder
 would stop on. The spare flip-flops and their 81 clock buffers are listed
 under ``[frozen] except`` for ``clock_tree``.
@@ -1054,8 +1058,8 @@ sites. A decap cell has Metal1 supply shapes inside the row, so it goes only
 where a query on the routed wiring finds no Metal1 or Via1 shape over the
 cell, with the Metal1 spacing as margin. Decap is placed within 20 um of a
 macro's supply pins and of the clock buffers and gates, nearest first, and
-plain fill takes every other free site. Of 654,698 free sites, 564,404 are
-clean, and 24,230 decap cells (256,368 um2) go in. Static IR drop does not
+plain fill takes every other free site. Of 654,686 free sites, 564,490 are
+clean, and 24,169 decap cells (255,625 um2) go in. Static IR drop does not
 change, and a decap cell leaks under 1 nW.
 
 ECO method
@@ -1096,5 +1100,5 @@ tapeout-frozen-check`` fails when it differs from the layout's. The goals
 bound the frozen figures at what the run needs: 1,212 cells added (the 854
 spares, their 81 clock buffers, the read cones and the repair's buffers, with
 decap and fill not counted), 101 removed, none moved or resized, and
-1,068 nets rerouted (the read cones, the spares' tie and clock nets, the
+1,059 nets rerouted (the read cones, the spares' tie and clock nets, the
 relinked chains and the nets that the router moved beside them).

@@ -102,8 +102,20 @@ run is in the file named in the first column.
      - 0
      - 0
      - 3.942, 52.4%
+   * - ``tapeout-01.rst``
+     - e8d9887
+     - release 1.2: spares, revision, chains and decap as an ECO on
+       ``eco-01``, GDS, SIGNOFF PASS of ``siarnaq_adr-tapeout`` after the
+       read cones' repair margin and the bench's BIST bookkeeping were
+       mended, own checks PASS
+     - +0.344
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 3.942, 52.9%
 
 The hand-off records ``abstract-02`` and ``models-02`` and the release
-records ``release-1.0`` and ``release-1.1`` stand beside these. The release
-run of 1.1 (commit 0c75cb2) rebuilt both layouts with the figures of
-``route-07`` and ``eco-01``.
+records ``release-1.0``, ``release-1.1`` and ``release-1.2`` stand beside
+these. The release run of 1.1 (commit 0c75cb2) rebuilt both layouts with the
+figures of ``route-07`` and ``eco-01``.

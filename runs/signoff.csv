@@ -34,3 +34,21 @@ siarnaq_adr-selftest,setup_slack_ns,0.343924
 siarnaq_adr-selftest,synth_cells,21267
 siarnaq_adr-selftest,timed_endpoints,33182
 siarnaq_adr-selftest,wire_length_um,1.92756e+06
+siarnaq_adr-tapeout,bench_dropped_beats,0
+siarnaq_adr-tapeout,bench_ingest_msps,920
+siarnaq_adr-tapeout,bench_selftest_cycles,10256
+siarnaq_adr-tapeout,bench_step_cycles,9
+siarnaq_adr-tapeout,bench_tile_cycles,1055
+siarnaq_adr-tapeout,cell_area_um2,532091
+siarnaq_adr-tapeout,core_area_um2,3.85387e+06
+siarnaq_adr-tapeout,die_area_um2,3.94191e+06
+siarnaq_adr-tapeout,excepted_endpoints,13365
+siarnaq_adr-tapeout,exceptions,15
+siarnaq_adr-tapeout,hold_slack_ns,0.054607
+siarnaq_adr-tapeout,max_delays_ns,8.695
+siarnaq_adr-tapeout,period_ns,8.695
+siarnaq_adr-tapeout,power_mw,56.7387
+siarnaq_adr-tapeout,setup_slack_ns,0.343874
+siarnaq_adr-tapeout,synth_cells,21282
+siarnaq_adr-tapeout,timed_endpoints,33182
+siarnaq_adr-tapeout,wire_length_um,1.97751e+06

@@ -24,23 +24,21 @@ step gate-level make gate
 step equivalence make equiv EQUIV_NETLIST=$placed.v
 step early signoff run $config --early $placed.def
 
-# release 1.1, the self-test as a patch on the frozen sources
+# release 1.1, the self-test as a patch on the frozen sources; its runs repeat four-state in
+# release 1.2's, and make eco-bench-four-state and eco-bench-engines2 run them on these sources
 step eco-sources make eco-src
-step vectors make eco-cases-check
 step eco-function signoff run $selftest --only lock,design,bench,coverage,mutants --out build/signoff/ci-selftest
-step eco-four-state make eco-bench-four-state
-step eco-two-engines make eco-bench-engines2
 step eco-synthesis make eco-synth
 step eco-macros python3 scripts/check_macros.py build/eco/synth/siarnaq_adr.v
 step eco-equivalence make eco-equiv ECO_EQUIV_NETLIST=build/eco/synth/siarnaq_adr.v
 step eco-early signoff run $selftest --early build/eco/synth/siarnaq_adr.v --out build/signoff/ci-selftest-early
 
-# release 1.2, the tape-out patches on top of release 1.1's
+# release 1.2, the tape-out patches on top of release 1.1's; the vectors check regenerates those
+# of every release, and the two-engine runs are in make signoff
 step tapeout-sources make tapeout-src
 step tapeout-vectors make tapeout-cases-check
 step tapeout-function signoff run $tapeout --only lock,design,bench,coverage,mutants --out build/signoff/ci-tapeout
 step tapeout-four-state make tapeout-bench-four-state
-step tapeout-two-engines make tapeout-bench-engines2
 step tapeout-synthesis make tapeout-synth
 step tapeout-macros python3 scripts/check_macros.py build/tapeout/synth/siarnaq_adr.v
 step tapeout-equivalence make tapeout-equiv TAPEOUT_EQUIV_NETLIST=build/tapeout/synth/siarnaq_adr.v

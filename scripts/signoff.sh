@@ -60,5 +60,6 @@ step tapeout-units python3 scripts/count_units.py build/tapeout/synth/units.rpt 
 step tapeout-spares make tapeout-spares-check
 step tapeout-chains make tapeout-chains-check
 step tapeout-revision make tapeout-revision-check
+step tapeout-two-engines make tapeout-bench-engines2
 
 finish
