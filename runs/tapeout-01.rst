@@ -121,3 +121,11 @@ extracted wires (``make tapeout-timing``), at the slow corner unless named.
 The lowest SRAM lead is still at ``g_engine[1].u_engine.u_bank0``, whose
 clock release 1.1's ECO moved. The sign-off figures of this layout are those
 of the release record ``release-1.2``.
+
+The kit's DRC deck with its extra rules (``signoff run
+signoff/siarnaq_adr_tapeout_drc.toml --only drc``) ran 862 rules on the GDS of
+this layout in 3,546 s, beside other runs, and found no marker. A copy of the
+GDS with the kit's fill (``make tapeout-fill``, 234 s) passed the deck with
+its density rules (``signoff/siarnaq_adr_tapeout_fill.toml``): 590 rules, no
+marker, in 2,044 s. The decap placed after routing therefore left rule M1.b
+and the other Metal1 rules clean.
