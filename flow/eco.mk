@@ -1,8 +1,8 @@
 # Functional ECO of the routed layout
 
-ECO_BUILD ?= $(BUILD)/eco
-ECO_SOURCES ?= $(ECO_SRC)
-ECO_SOURCES_READY ?= $(ECO_SRC)/applied
+ECO_BUILD := $(BUILD)/eco
+ECO_SOURCES := $(ECO_SRC)
+ECO_SOURCES_READY := $(ECO_SRC)/applied
 export ECO_SYNTH_DIR := $(ECO_BUILD)/synth
 export ECO_LAYOUT_DIR := $(ECO_BUILD)/layout
 ECO_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
@@ -176,19 +176,10 @@ eco-doc-picture: $(ECO_RESULT).def flow/route_image.tcl
 	  openroad -no_init -exit flow/route_image.tcl > $(ECO_BUILD)/doc_picture.log 2>&1
 
 # hand-off views of release 1.1 and their checks, by the rules of release 1.0
-ECO_VIEWS = HANDOFF_DIR=$(ECO_BUILD)/handoff VIEWS_SOURCE=$(ECO_RESULT) ABSTRACT_DIR=$(ECO_BUILD)/abstract \
-  MODELS_WORK=$(ECO_BUILD)/models
+$(call release_views,eco-,$(ECO_BUILD),$(ECO_RESULT),$(ECO_RESULT).odb $(ECO_RESULT).gds)
 
-.PHONY: eco-handoff eco-abstract-check eco-models-check
-
-eco-handoff: $(ECO_RESULT).odb $(ECO_RESULT).gds
-	$(MAKE) --no-print-directory handoff $(ECO_VIEWS)
-
-eco-abstract-check:
-	$(MAKE) --no-print-directory abstract-check $(ECO_VIEWS)
-
-eco-models-check:
-	$(MAKE) --no-print-directory models-check $(ECO_VIEWS)
+# exceptions of the ECO layout
+$(eval $(call EXCEPTIONS_RULES,eco-exceptions-report,$(ECO_RESULT),$(ECO_BUILD)/exceptions))
 
 # [frozen] table of the self-test's sign-off configuration, from the change list: eco-frozen
 # writes it, and eco-frozen-check fails when the committed one differs from the layout's

@@ -7,8 +7,6 @@ export HANDOFF_DIR
 export ROUTED
 export VIEWS_SOURCE
 
-.PHONY: handoff
-
 SHIFT_SDC ?= constraints/shift.sdc
 MODEL_CORNERS := slow typ fast
 MODEL_CELL_CORNER_slow := slow_1p08V_125C
@@ -19,52 +17,69 @@ MODEL_CELL_CORNER_fast := fast_1p32V_m40C
 MODEL_SRAM_CORNER_fast := fast_1p32V_m55C
 
 # func models keep their names, shift models carry the mode
-MODEL_FILES := $(foreach corner,$(MODEL_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib \
-  $(HANDOFF_DIR)/$(TOP)_shift_$(corner).lib)
+model_files = $(foreach corner,$(MODEL_CORNERS),$(1)/$(TOP)_$(corner).lib $(1)/$(TOP)_shift_$(corner).lib)
+MODEL_FILES := $(call model_files,$(HANDOFF_DIR))
 
-handoff: $(HANDOFF_DIR)/$(TOP).gds $(MODEL_FILES) $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/shift.sdc \
-  $(HANDOFF_DIR)/pin_order.csv
-	@ls -l $(HANDOFF_DIR)
+# Views of one layout as $(call HANDOFF_RULES,TARGET,FOLDER,LAYOUT,FIRST), with LAYOUT the routed
+# database without its suffix and FIRST the prerequisites to make before the views.
+# The layout scripts take the folder and the layout from the environment.
+define HANDOFF_RULES
+.PHONY: $(1)
 
-$(HANDOFF_DIR)/%: private PNR_LOG = $(HANDOFF_DIR)/logs/$(notdir $(basename $@)).log
+$(1): $(4) $(2)/$(TOP).gds $(call model_files,$(2)) $(2)/func.sdc $(2)/shift.sdc $(2)/pin_order.csv
+	@ls -l $(2)
 
-$(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).spef &: $(VIEWS_SOURCE).odb flow/handoff_views.tcl \
-  flow/handoff_abstract.tcl
-	@mkdir -p $(HANDOFF_DIR)
-	$(PNR) flow/handoff_views.tcl 2>&1 | tee $(HANDOFF_DIR)/views.log; exit $${PIPESTATUS[0]}
+$(2)/%: export HANDOFF_DIR := $(2)
+$(2)/%: export VIEWS_SOURCE := $(3)
+$(2)/%: private PNR_LOG = $(2)/logs/$$(notdir $$(basename $$@)).log
+
+$(2)/$(TOP).lef $(2)/$(TOP).v $(2)/$(TOP).spef &: $(3).odb flow/handoff_views.tcl flow/handoff_abstract.tcl
+	@mkdir -p $(2)
+	$$(PNR) flow/handoff_views.tcl 2>&1 | tee $(2)/views.log; exit $$$${PIPESTATUS[0]}
 
 # The models are timed without the SDC's driving cells, which would count the driver
 # of the clock port into every arc.
-$(HANDOFF_DIR)/model.sdc: $(FUNC_SDC)
-	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
+$(2)/model.sdc: $$(FUNC_SDC)
+	@mkdir -p $$(@D)
+	grep -v '^set_driving_cell' $$< > $$@
 
-$(HANDOFF_DIR)/model_shift.sdc: $(SHIFT_SDC)
-	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
+$(2)/model_shift.sdc: $$(SHIFT_SDC)
+	@mkdir -p $$(@D)
+	grep -v '^set_driving_cell' $$< > $$@
 
 # one session for each mode and corner
-$(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_DIR)/$(TOP).spef $(HANDOFF_DIR)/model.sdc flow/handoff_model.tcl
-	export MODEL_MODE=func MODEL_SDC=$(HANDOFF_DIR)/model.sdc MODEL_CORNER=$* \
-	  MODEL_CELL_CORNER=$(MODEL_CELL_CORNER_$*) MODEL_SRAM_CORNER=$(MODEL_SRAM_CORNER_$*) MODEL_LIB=$@; \
-	  $(PNR) flow/handoff_model.tcl 2>&1 | tail -n 3; exit $${PIPESTATUS[0]}
+$(2)/$(TOP)_%.lib: $(2)/$(TOP).spef $(2)/model.sdc flow/handoff_model.tcl
+	export MODEL_MODE=func MODEL_SDC=$(2)/model.sdc MODEL_CORNER=$$* \
+	  MODEL_CELL_CORNER=$$(MODEL_CELL_CORNER_$$*) MODEL_SRAM_CORNER=$$(MODEL_SRAM_CORNER_$$*) MODEL_LIB=$$@; \
+	  $$(PNR) flow/handoff_model.tcl 2>&1 | tail -n 3; exit $$$${PIPESTATUS[0]}
 
-$(HANDOFF_DIR)/$(TOP)_shift_%.lib: $(HANDOFF_DIR)/$(TOP).spef $(HANDOFF_DIR)/model_shift.sdc flow/handoff_model.tcl
-	export MODEL_MODE=shift MODEL_SDC=$(HANDOFF_DIR)/model_shift.sdc MODEL_CORNER=$* \
-	  MODEL_CELL_CORNER=$(MODEL_CELL_CORNER_$*) MODEL_SRAM_CORNER=$(MODEL_SRAM_CORNER_$*) MODEL_LIB=$@; \
-	  $(PNR) flow/handoff_model.tcl 2>&1 | tail -n 3; exit $${PIPESTATUS[0]}
+$(2)/$(TOP)_shift_%.lib: $(2)/$(TOP).spef $(2)/model_shift.sdc flow/handoff_model.tcl
+	export MODEL_MODE=shift MODEL_SDC=$(2)/model_shift.sdc MODEL_CORNER=$$* \
+	  MODEL_CELL_CORNER=$$(MODEL_CELL_CORNER_$$*) MODEL_SRAM_CORNER=$$(MODEL_SRAM_CORNER_$$*) MODEL_LIB=$$@; \
+	  $$(PNR) flow/handoff_model.tcl 2>&1 | tail -n 3; exit $$$${PIPESTATUS[0]}
 
-$(HANDOFF_DIR)/$(TOP).gds: $(VIEWS_SOURCE).gds
-	@mkdir -p $(@D)
-	cp $< $@
+$(2)/$(TOP).gds: $(3).gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
 
-$(HANDOFF_DIR)/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+$(2)/%.sdc: constraints/%.sdc
+	@mkdir -p $$(@D)
+	cp $$< $$@
 
-$(HANDOFF_DIR)/pin_order.csv: $(PIN_ORDER)
-	@mkdir -p $(@D)
-	cp $< $@
+$(2)/pin_order.csv: $$(PIN_ORDER)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+# Views of a later release and their checks, as $(call release_views,PREFIX,FOLDER,LAYOUT,FIRST):
+# the targets PREFIXhandoff, PREFIXabstract-check and PREFIXmodels-check, with their files in
+# FOLDER/handoff, FOLDER/abstract and FOLDER/models.
+release_views = $(eval $(call HANDOFF_RULES,$(1)handoff,$(2)/handoff,$(3),$(4)))$(eval \
+  $(call ABSTRACT_RULES,$(1)abstract-check,$(2)/abstract,$(2)/handoff,$(3)))$(eval \
+  $(call MODELS_RULES,$(1)models-check,$(2)/models,$(2)/handoff,$(3)))
+
+# release 1.0
+$(eval $(call HANDOFF_RULES,handoff,$(HANDOFF_DIR),$(VIEWS_SOURCE)))
 
 # feed points of the IR analysis, where the chip's TopMetal2 straps cross the block's pins
 .PHONY: power-sources

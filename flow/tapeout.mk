@@ -174,7 +174,7 @@ tapeout-picture: $(TAPEOUT_RESULT).def $(TAPEOUT_RESULT).gds flow/route_image.tc
 	$(KLAYOUT_PYTHON) scripts/spares_picture.py $(TAPEOUT_RESULT).gds $(TAPEOUT_RESULT).def doc/images/spares.png
 
 # core_clk insertion delay, skew and SRAM clock lead over every sink, the spares' included
-.PHONY: tapeout-clock-check tapeout-timing tapeout-scan tapeout-equiv
+.PHONY: tapeout-clock-check tapeout-timing tapeout-scan
 
 tapeout-clock-check: $(TAPEOUT_RESULT).def
 	export CHECK_DEF=$(TAPEOUT_RESULT).def; $(PNR) scripts/check_clock.tcl 2>&1 \
@@ -199,25 +199,13 @@ tapeout-scan: $(TAPEOUT_RESULT).v $(TAPEOUT_LAYOUT_DIR)/chains.txt
 
 # equivalence of the tape-out netlist with the patched RTL, by release 1.1's rule on the tape-out folders
 TAPEOUT_EQUIV_NETLIST ?= $(TAPEOUT_RESULT).v
-
-tapeout-equiv:
-	$(MAKE) --no-print-directory eco-equiv ECO_BUILD=$(TAPEOUT_DIR) ECO_SOURCES=$(TAPEOUT_SRC) \
-	  ECO_SOURCES_READY=$(TAPEOUT_SRC)/applied ECO_EQUIV_NETLIST=$(TAPEOUT_EQUIV_NETLIST)
+$(eval $(call ECO_EQUIV_RULES,tapeout-equiv,$(TAPEOUT_DIR),$(TAPEOUT_SYNTH_DIR),$(TAPEOUT_EQUIV_NETLIST)))
 
 # hand-off views of release 1.2 and their checks, by the rules of release 1.0
-TAPEOUT_VIEWS = HANDOFF_DIR=$(TAPEOUT_DIR)/handoff VIEWS_SOURCE=$(TAPEOUT_RESULT) ABSTRACT_DIR=$(TAPEOUT_DIR)/abstract \
-  MODELS_WORK=$(TAPEOUT_DIR)/models
+$(call release_views,tapeout-,$(TAPEOUT_DIR),$(TAPEOUT_RESULT),$(TAPEOUT_RESULT).odb $(TAPEOUT_RESULT).gds)
 
-.PHONY: tapeout-handoff tapeout-abstract-check tapeout-models-check
-
-tapeout-handoff: $(TAPEOUT_RESULT).odb $(TAPEOUT_RESULT).gds
-	$(MAKE) --no-print-directory handoff $(TAPEOUT_VIEWS)
-
-tapeout-abstract-check:
-	$(MAKE) --no-print-directory abstract-check $(TAPEOUT_VIEWS)
-
-tapeout-models-check:
-	$(MAKE) --no-print-directory models-check $(TAPEOUT_VIEWS)
+# exceptions of the tape-out layout
+$(eval $(call EXCEPTIONS_RULES,tapeout-exceptions-report,$(TAPEOUT_RESULT),$(TAPEOUT_DIR)/exceptions))
 
 # the kit's DRC with its extra rules on the GDS, and a filled copy through the density rules
 TAPEOUT_FILL_DIR := $(TAPEOUT_DIR)/fill

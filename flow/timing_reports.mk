@@ -1,7 +1,5 @@
 # Timing reports on the routed design
 
-ROUTED ?= $(BUILD)/route/$(TOP)
-SPEF ?= $(ROUTED).spef
 SHIFT_SDC ?= constraints/shift.sdc
 EXCEPTIONS_DIR ?= $(BUILD)/exceptions
 
@@ -10,20 +8,25 @@ EXCEPTIONS_SESSIONS := func_slow shift_slow shift_fast flow_slow flow_fast
 EXCEPTIONS_SDC_func = $(FUNC_SDC)
 EXCEPTIONS_SDC_shift = $(SHIFT_SDC)
 EXCEPTIONS_SDC_flow = $(FLOW_SDC)
-EXCEPTIONS_REPORTS := $(foreach session,$(EXCEPTIONS_SESSIONS),$(EXCEPTIONS_DIR)/$(session).rpt)
 
-.PHONY: exceptions-report
+# Report the endpoints under each exception and the scan_en paths of one layout, as
+# $(call EXCEPTIONS_RULES,TARGET,LAYOUT,FOLDER) with LAYOUT the routed database without its suffix.
+# The reports read the layout as it stands and never rebuild it.
+define EXCEPTIONS_RULES
+.PHONY: $(1)
 
-# report the endpoints under each exception and the scan_en paths
-# Read the layout as it stands and never rebuild it, since ROUTED may name another run's layout.
-exceptions-report: $(EXCEPTIONS_REPORTS)
-	cat $^ > $(EXCEPTIONS_DIR)/exceptions.rpt
-	@echo "exceptions-report: $(ROUTED) with $(SPEF), tables in $(EXCEPTIONS_DIR)/exceptions.rpt"
-	@grep -h "^summary" $^
+$(1): $(foreach session,$(EXCEPTIONS_SESSIONS),$(3)/$(session).rpt)
+	cat $$^ > $(3)/exceptions.rpt
+	@echo "exceptions-report: $(2) with $(2).spef, tables in $(3)/exceptions.rpt"
+	@grep -h "^summary" $$^
 
-$(EXCEPTIONS_DIR)/%.rpt: PNR_LOG = $(BUILD)/logs/exceptions_$*.log
-$(EXCEPTIONS_DIR)/%.rpt: FORCE
-	@mkdir -p $(@D)
-	export EXCEPTIONS_MODE=$(word 1,$(subst _, ,$*)) EXCEPTIONS_CORNER=$(word 2,$(subst _, ,$*)) \
-	  EXCEPTIONS_SDC=$(EXCEPTIONS_SDC_$(word 1,$(subst _, ,$*))) ROUTED=$(ROUTED) SPEF=$(SPEF) EXCEPTIONS_REPORT=$@; \
-	  $(PNR) scripts/report_exceptions.tcl 2>&1 | tee $(EXCEPTIONS_DIR)/$*.log; exit $${PIPESTATUS[0]}
+$(3)/%.rpt: PNR_LOG = $$(BUILD)/logs/exceptions_$$*.log
+$(3)/%.rpt: FORCE
+	@mkdir -p $$(@D)
+	export EXCEPTIONS_MODE=$$(word 1,$$(subst _, ,$$*)) EXCEPTIONS_CORNER=$$(word 2,$$(subst _, ,$$*)) \
+	  EXCEPTIONS_SDC=$$(EXCEPTIONS_SDC_$$(word 1,$$(subst _, ,$$*))) ROUTED=$(2) SPEF=$(2).spef EXCEPTIONS_REPORT=$$@; \
+	  $$(PNR) scripts/report_exceptions.tcl 2>&1 | tee $(3)/$$*.log; exit $$$${PIPESTATUS[0]}
+endef
+
+# release 1.0
+$(eval $(call EXCEPTIONS_RULES,exceptions-report,$(ROUTED),$(EXCEPTIONS_DIR)))

@@ -36,7 +36,7 @@ step eco-utilization python3 scripts/check_floorplan.py $eco.def flow/flow.mk
 step eco-macros python3 scripts/check_macros.py $eco.v
 step eco-timing make eco-timing
 step eco-raster-loop python3 scripts/check_raster_loop.py build/eco/layout/reports/timing_eco_func.rpt.raster_loop
-step eco-exceptions make exceptions-report ROUTED=$eco EXCEPTIONS_DIR=build/eco/exceptions
+step eco-exceptions make eco-exceptions-report
 step eco-models make eco-models-check
 step eco-abstract make eco-abstract-check
 step eco-units python3 scripts/count_units.py build/eco/synth/units.rpt $eco.def
@@ -53,7 +53,7 @@ step tapeout-utilization python3 scripts/check_floorplan.py $tapeout.def flow/fl
 step tapeout-macros python3 scripts/check_macros.py $tapeout.v
 step tapeout-timing make tapeout-timing
 step tapeout-raster-loop python3 scripts/check_raster_loop.py build/tapeout/layout/reports/timing_tapeout_func.rpt.raster_loop
-step tapeout-exceptions make exceptions-report ROUTED=$tapeout EXCEPTIONS_DIR=build/tapeout/exceptions
+step tapeout-exceptions make tapeout-exceptions-report
 step tapeout-models make tapeout-models-check
 step tapeout-abstract make tapeout-abstract-check
 step tapeout-units python3 scripts/count_units.py build/tapeout/synth/units.rpt $tapeout.def
