@@ -37,6 +37,8 @@ include flow/eco.mk
 include eco/tapeout/eco.mk
 include flow/tapeout.mk
 include eco/metalfix/eco.mk
+include flow/masks.mk
+include flow/metalfix.mk
 
 .PHONY: ci
 ci:
