@@ -147,3 +147,62 @@ the repository.
    * - ``make tapeout-cases-check``
      - the model's ``REVISION`` at 0x13
      - ``tapeout/registers/ahb.hex ... differ``, exit status 2
+
+Mask digests of release 1.2
+---------------------------
+
+``scripts/gds_masks.py`` digests a GDS layer by layer, and
+``eco/metalfix/release-1.2.masks`` holds its digests of the shipped release
+1.2 GDS. For each layer and datatype drawn under the top cell, the script
+flattens the geometry into top coordinates, merges the polygons in tiles of
+100 um fixed at the origin, sorts them and hashes them with the texts (string
+and placement). The time stamp in the GDS header, the cell hierarchy and the
+way the shapes are split or ordered therefore leave the digest unchanged. Each
+line gives the kit's layer name, the layer and datatype, the merged polygon
+and text counts and a sha256.
+
+You run ``make masks-check`` to compare a rebuilt release 1.2 GDS with the
+shipped masks. It prints each layer as same, different or present on one
+side only, and exits with status 1 on any difference. ``scripts/gds_masks.py
+compare`` takes two GDS or digest files and lists the layers that differ,
+which are the masks a change costs. It exits with status 0 and leaves the
+decision to you.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - digest of the shipped GDS (46.3 MB, 61.0 million flattened shapes)
+     - 34 layers, 17.7 million merged polygons and 9.0 million texts, in
+       208 s on 4 processes (about 15 CPU minutes)
+   * - check of the second rebuild in ``build/tapeout/layout``, whose file
+       hash differs
+     - ``PASS all 34 layers ... match eco/metalfix/release-1.2.masks``, in
+       262 s beside other jobs
+   * - a 300 um x 300 um window of the shipped GDS against a flat copy with
+       half the polygons cut into trapezoids, a tenth drawn twice and each
+       layer shuffled (1.0 MB and 66.7 MB)
+     - ``differ in 0 of 30 layers``
+
+``make masks-selftest`` writes a copy of the rebuilt GDS with one Metal2 wire
+of the top cell moved 5 nm east (``scripts/gds_move_shape.py``) and passes
+only if the check fails on Metal2.drawing and no other layer. The moved wire
+stood at (1702.94, 444.815; 1703.14, 682.6) um, and the check printed:
+
+.. code-block:: text
+
+   gds_masks: Metal2.drawing         10/0    different: polygons 564747 -> 564747, texts 0 -> 0
+   gds_masks: FAIL .../moved.gds and eco/metalfix/release-1.2.masks differ in 1 of 34 layers: Metal2.drawing 10/0
+   masks-selftest: PASS the check failed on the moved 10/0 shape alone
+
+The selftest was also seen to fail. On the window above, with the Via1
+digest spoiled as well, the check named two layers and the selftest printed
+``masks-selftest: FAIL the check did not name 10/0 alone``. A missing GDS, a
+missing digest file, a garbled digest line, digests made with another tile
+size and a wrong top cell each gave a ``FAIL`` line and exit status 1.
+
+The digests depend on the merge of KLayout 0.30.12, which the file records.
+The check notes another version, and a version that splits merged polygons
+differently will show all layers as different. Texts are compared by string
+and placement only, not by size.
