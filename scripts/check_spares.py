@@ -18,6 +18,7 @@ def main():
     parser.add_argument("def_file", help="placed or routed DEF")
     parser.add_argument("--lef", action="append", required=True, help="LEF with the cells (repeat)")
     parser.add_argument("--limit", type=float, required=True, help="most distance in um to a group's centre")
+    parser.add_argument("--used", action="append", default=[], help="a spare whose output a fix uses (repeat)")
     arguments = parser.parse_args()
 
     masters, _ = read_lef(arguments.lef)
@@ -77,6 +78,28 @@ def main():
                 driver = drivers.get(net) if net else None
                 if driver is None or not driver[0].startswith(f"spare_{group}_") or driver[1] != "L_LO":
                     failures.append(f"{name}/{pin} is not tied low by its group's tie (net {net}, driver {driver})")
+
+    # the outputs of the spares that a fix uses drive loads, and every other spare's output is open
+    used = set(arguments.used)
+    unknown = sorted(used - set(design.components))
+    if unknown:
+        failures.append(f"no spare {unknown[0]} in the layout")
+    left = defaultdict(int)
+    for group, members in groups.items():
+        for name in members:
+            master = masters[design.components[name][0]]
+            outputs = [pin for pin, direction in master.directions.items() if direction == "output"]
+            loaded = [pin for pin in outputs if nets.get((name, pin)) and len(design.nets[nets[(name, pin)]]) > 1]
+            if name.endswith("_tielo"):
+                continue
+            if name in used and not loaded:
+                failures.append(f"spare {name} is listed as used, but its output drives nothing")
+            elif name not in used and loaded:
+                failures.append(f"spare {name} drives net {nets[(name, loaded[0])]}, but is not listed as used")
+            elif name not in used:
+                left[design.components[name][0]] += 1
+    print(f"check_spares: {len(used)} spares used, left: "
+          + ", ".join(f"{count} {kind}" for kind, count in sorted(left.items())))
 
     # distance from every logic cell to the nearest group centre
     distances = []
