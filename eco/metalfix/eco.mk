@@ -36,6 +36,12 @@ METALFIX_ENGINES2_DIR := $(METALFIX_DIR)/engines2
 METALFIX_ENGINES2_FILES := $(METALFIX_ENGINES2_DIR)/files.f
 METALFIX_RUNS_DIR := $(METALFIX_DIR)/runs
 
+# The 1.2 run tapeout/registers reads REVISION as 0x12, and release 1.3 reads 0x13. It stays in as a
+# listed miss: it runs apart, and passes only by failing at those reads and nowhere else.
+METALFIX_MISS := $(TAPEOUT_SUITE)/registers
+METALFIX_MISS_RUN := registers
+METALFIX_MISS_CHECK = $(PYTHON) scripts/check_listed_miss.py --offset 050 --gave 00000013 --expected 00000012
+
 .PHONY: metalfix-bench metalfix-bench-four-state metalfix-bench-engines2 metalfix-cases-check metalfix-coverage
 
 # Write the file list of the patched copy with absolute paths, the SRAM models in place of the kit's
@@ -69,10 +75,15 @@ metalfix-bench: $(METALFIX_BENCH_BINARY)
 		|| status=1; \
 	for suite in $(METALFIX_SUITES); do \
 	  echo "$$suite runs"; \
+	  skip=$$(test "$$suite" = "$(TAPEOUT_SUITE)" && echo $(METALFIX_MISS_RUN)); \
 	  $(METALFIX_SRC)/tb/run_tests.sh $(METALFIX_BENCH_DIR)/logs/$$suite . \
-		"$$(cd tests/cases/$$suite && ls -d */ | tr -d / | tr '\n' ' ')" \
+		"$$(cd tests/cases/$$suite && ls -d */ | tr -d / | grep -vx "$$skip" | tr '\n' ' ')" \
 		$(abspath $(METALFIX_BENCH_BINARY)) +suite=$$suite || status=1; \
 	done; \
+	echo "listed miss: $(METALFIX_MISS)"; \
+	$(METALFIX_SRC)/tb/run_tests.sh $(METALFIX_BENCH_DIR)/logs/miss . "$(METALFIX_MISS_RUN)" \
+		$(abspath $(METALFIX_BENCH_BINARY)) +suite=$(TAPEOUT_SUITE) > /dev/null; \
+	$(METALFIX_MISS_CHECK) $(METALFIX_BENCH_DIR)/logs/miss/$(METALFIX_MISS_RUN).log || status=1; \
 	exit $$status
 
 # Every run in the simulator, four-state. Its target passes no plusargs, so each suite's runs start
@@ -86,11 +97,17 @@ metalfix-bench-four-state: $(METALFIX_BENCH_FILES)
 	$(MAKE) --no-print-directory bench-four-state FOUR_STATE_FILES=$(METALFIX_BENCH_FILES) \
 		FOUR_STATE_DIR=$(METALFIX_FOUR_STATE_DIR) TESTS="$(ECO_TESTS)" BENCH_RUN_DIR=. || status=1; \
 	for suite in $(METALFIX_SUITES); do \
+	  skip=$$(test "$$suite" = "$(TAPEOUT_SUITE)" && echo $(METALFIX_MISS_RUN)); \
 	  $(MAKE) --no-print-directory bench-four-state FOUR_STATE_FILES=$(METALFIX_BENCH_FILES) \
 		FOUR_STATE_DIR=$(METALFIX_FOUR_STATE_DIR)/$$suite \
-		TESTS="$$(cd tests/cases/$$suite && ls -d */ | tr -d / | tr '\n' ' ')" \
+		TESTS="$$(cd tests/cases/$$suite && ls -d */ | tr -d / | grep -vx "$$skip" | tr '\n' ' ')" \
 		BENCH_RUN_DIR=$(METALFIX_RUNS_DIR)/$$suite || status=1; \
 	done; \
+	echo "listed miss: $(METALFIX_MISS)"; \
+	$(MAKE) --no-print-directory bench-four-state FOUR_STATE_FILES=$(METALFIX_BENCH_FILES) \
+		FOUR_STATE_DIR=$(METALFIX_FOUR_STATE_DIR)/miss TESTS="$(METALFIX_MISS_RUN)" \
+		BENCH_RUN_DIR=$(METALFIX_RUNS_DIR)/$(TAPEOUT_SUITE) > /dev/null; \
+	$(METALFIX_MISS_CHECK) $(METALFIX_FOUR_STATE_DIR)/miss/logs/$(METALFIX_MISS_RUN).log || status=1; \
 	exit $$status
 
 # Every run four-state at two engines, on vectors that the patched model writes for two engines
@@ -188,10 +205,11 @@ metalfix-coverage: $(METALFIX_COVERAGE_BINARY)
 	    $(METALFIX_SRC)/tb/run_tests.sh $(METALFIX_COVERAGE_DIR)/logs/$$suite . "$$test" \
 		$(abspath $(METALFIX_COVERAGE_BINARY)) +suite=$$suite \
 		+verilator+coverage+file+$(abspath $(METALFIX_COVERAGE_DIR))/data/$$suite-$$test.dat \
-		> $(METALFIX_COVERAGE_DIR)/run.log || status=1; \
+		> $(METALFIX_COVERAGE_DIR)/run.log || { test "$$suite/$$test" = "$(METALFIX_MISS)" || status=1; }; \
 	    head -n 1 $(METALFIX_COVERAGE_DIR)/run.log; \
 	  done; \
 	done; \
+	$(METALFIX_MISS_CHECK) $(METALFIX_COVERAGE_DIR)/logs/$(METALFIX_MISS).log || status=1; \
 	$(PYTHON) -B $(METALFIX_SRC)/tb/unit_coverage.py --data $(METALFIX_COVERAGE_DIR)/data \
 		--units "$(METALFIX_COVERAGE_UNITS)" --sources $(METALFIX_SRC)/rtl \
 		$(if $(METALFIX_COVERAGE_RUNS),--runs "$(METALFIX_COVERAGE_RUNS)") --table $(METALFIX_COVERAGE_DIR)/coverage.txt \
