@@ -272,3 +272,124 @@ compared bits, a march of 10,240 cycles, the extra load on ``DOUT``, room for
 the compare cells, no hold risk on ``DOUT`` (2.4 ns clock-to-output at the
 fast corner), and 1,500 to 2,000 added cells. The compare path passes setup
 with about +0.45 ns, not the 1.0 ns first stated, and the plan says so.
+
+Defects of release 1.2 and the metal-only change
+------------------------------------------------
+
+The RTL, model and documents of release 1.2 were read against the interface
+document, by reading only, for AHB-Lite corners, the valid/ready link, the
+clock-domain hand-over, register resets and read-back, counters, and the
+self-test's start, abort and result under resets. Two defects were found, M1
+and M2, and no bench run of release 1.2 reaches either. The plan's section on
+the metal-only change that fixes them was then reviewed in one round against
+the requirements, the rest of the plan and the released RTL. Rows U1 to U5
+are its findings. Bench runs named ``metalfix/NAME`` are ``+test=NAME
++suite=metalfix``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 36 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - M1
+     - high
+     - A march fails in one macro. The core sets ``done``, the fabric's
+       first synchronizer stage takes it, and ``core_rst_n`` falls before
+       the fabric's load edge. The reset clears the ten ``march_fail`` flags
+       at once, the fabric loads zeros, and ``SELFTEST_RESULT`` reads
+       0x0000_0001, ``DONE`` without ``FAIL`` or ``MACRO_FAIL``, until the
+       next ``START``. A failed memory reads as good.
+     - ``march_fail`` has no reset and clears only when the next march
+       begins, and ``done`` keeps its reset. In metal, ``RESET_B`` of the
+       ten flags moves to the constant high of a spare inverter whose input
+       stays on its group's tie-low.
+     - ``metalfix/result_reset``, which fails on release 1.2 at offsets -2
+       and -1 with ``DONE`` without ``FAIL`` and passes on release 1.3; the
+       sign-off's fault that takes the fix back
+   * - M2
+     - medium
+     - A write of 0x0400_0000 to ``STEP`` stores and reads 0x0200_0000, and
+       0xFC00_0100 likewise, because the clamp judges the whole word. Bits
+       31:26 are unused and must ignore writes, and the reference model
+       masks to bits 25:0 before it clamps.
+     - The clamp compares ``hwdata[25:0]`` with 0x0200_0000. In metal, the
+       18 gate inputs that took bits 31:26 into the compare and its two
+       copies move to a constant 0 from a spare buffer.
+     - ``metalfix/registers``, whose five ``STEP`` read-backs fail on
+       release 1.2; the sign-off's fault that takes the fix back
+   * - U1
+     - high
+     - The bench cannot see the end of a march before the fabric loads the
+       result, and the model bounds that end only within about 290 core
+       cycles. Resets at fixed offsets from a guessed end would all land in
+       mid-march, where release 1.2 is correct, so the run would pass on
+       release 1.2 and its fault would not be caught.
+     - The compare accepts 0 or the full failing result at every read and
+       fails on ``DONE`` with ``FAIL`` clear. The run measures the end on an
+       unreset failing march, 8,916 fabric cycles after ``START``, and places
+       one reset in each fabric cycle from 7 before to 2 after it.
+     - ``metalfix/result_reset`` seen to fail on the release 1.2 sources; it
+       also fails unless some resets keep the result and some leave it at 0;
+       the sign-off's fault check
+   * - U2
+     - medium
+     - The sign-off takes at most twelve runs, and release 1.2 uses twelve.
+       ``tapeout/registers`` among them reads ``REVISION`` as 0x12 and fails
+       on release 1.3, and two new runs make fourteen.
+     - ``metalfix/registers`` takes the place of ``tapeout/registers``, and
+       the M1 run that of ``forwarding``. The twelve take 21.8 s in
+       Verilator, so both faults are caught by the sign-off's bench.
+     - the sign-off's design, bench and fault checks on the release 1.3
+       configuration
+   * - U3
+     - high
+     - The frozen check compares release 1.3 with the release 1.2 database
+       as make rebuilds it. If a tool change or a route that does not repeat
+       moved one Via1, the decoupling query would place differently, and the
+       base layers of the rebuild would differ from the shipped masks while
+       every check still passed against the rebuild.
+     - Digests of each layer of the release 1.2 release GDS are committed.
+       The metal-only stage checks the rebuilt release 1.2 against them
+       first and stops on a difference, and the changed masks are listed
+       against them.
+     - the check on the rebuilt release 1.2, where all 34 layers match;
+       ``make masks-selftest``, where one Metal2 shape moved by 5 nm fails
+       the check on that layer alone; the list of changed masks from the
+       compare
+   * - U4
+     - medium
+     - The integration notes said that in test mode the reset ports drive
+       every register. Without a reset, the ten ``march_fail`` flags keep a
+       1 through a reset-capture pattern made from release 1.2, so good
+       parts fail ten bits.
+     - The interface document and the integration notes name the ten flags
+       as the only core registers that ``core_rst_n`` does not reset, in test
+       mode too, and say that a reset-capture pattern must mask them or be
+       made from the release 1.3 netlist.
+     - the interface document, section Memory self-test, and the
+       integration notes, sections Test and Metal-only change;
+       ``tapeout/test_mode`` still passing on release 1.3
+   * - U5
+     - low
+     - The router had no layer range, so a constant net routed over a macro
+       could take Metal5 and Via4, and a list of frozen layers written after
+       the route would simply leave them out.
+     - The router is given Metal1 to Metal3 before it routes. The sign-off's
+       frozen layers list Via3, Metal4, Via4, Metal5, TopVia1 and TopMetal1
+       before the run, and each flag's spare stands on the flag's own side of
+       its macro.
+     - the sign-off's frozen check on the release 1.3 layout; the list of
+       changed masks
+
+For the metal-only change the review found these sound: M1's fix at every
+phase of the reset against both clocks (after ``done`` the flag cannot move,
+no clear starts before the fabric loads, and a fabric reset leaves
+``request_taken`` low), four-state simulation after reset, scan shift, the
+qualified crossing and equivalence register by register, a spare ``inv_1``
+on its group's tie-low as the constant for ``RESET_B``, constants at the
+compare's inputs from bits 31:26, where the compare is OR-like, and the move
+of ``REVISION`` bit 0 as the integration notes describe it.

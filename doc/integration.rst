@@ -11,7 +11,10 @@ Hand-off views
 
 ``make eco-handoff`` builds the views of release 1.1 into
 ``build/eco/handoff/`` from the ECO database, and ``make handoff`` those of
-release 1.0 into ``build/handoff/``, both from a clean checkout.
+release 1.0 into ``build/handoff/``, both from a clean checkout. The views of
+releases 1.2 and 1.3 come the same way from ``make tapeout-handoff`` and
+``make metalfix-handoff``, into ``build/tapeout/handoff/`` and
+``build/metalfix/handoff/``.
 
 .. list-table::
    :header-rows: 1
@@ -161,6 +164,14 @@ Assert ``core_rst_n`` at any time. It is synchronized inside. Release
 requires: the slave uses it directly, and its recovery and removal are timed
 with the AHB input budget of 4.5 ns.
 
+From release 1.3, ``core_rst_n`` resets every core register except the ten
+fail flags of the memory self-test, one beside each macro
+(``u_selftest.march_fail`` in the macro's wrapper), and this holds in test
+mode too. The flags power up unknown and are cleared when a march begins, so
+that a core reset after the end of a march keeps its result. The interface
+document, section Memory self-test, gives the outcome of a core reset at
+each phase of a test.
+
 Port budgets
 ------------
 
@@ -196,9 +207,17 @@ to 6 are on ``core_clk`` and chain 7 on ``fabric_clk``. In test mode drive
 both clocks at 40 ns and ``test_mode`` high, and raise ``scan_en`` to shift
 and lower it for the capture edge. ``shift.sdc`` times both edges of
 ``scan_en`` against a quarter of the 40 ns period. ``test_mode`` lets the
-reset ports drive every register directly, so assert and release them with
-the clocks stopped. The SRAMs are held idle while ``scan_en`` is high, and
-``test_mode`` holds their BIST enables low.
+reset ports drive every register directly but the ten fail flags below, so
+assert and release them with the clocks stopped. The SRAMs are held idle
+while ``scan_en`` is high, and ``test_mode`` holds their BIST enables low.
+
+The ten ``march_fail`` flags of the self-test are the exception. From release
+1.3 no reset reaches them, in test mode as well, so they keep through a
+reset whatever was shifted or captured into them, and are unknown after
+power-up. A reset-capture or power-up pattern made from the release 1.2
+netlist expects them at 0 after the reset, so it must mask these ten cells,
+or you make the patterns again from the release 1.3 netlist. Scan shift is
+unchanged from release 1.2.
 
 Memory test
 -----------
@@ -408,14 +427,18 @@ For a metal-only fix:
    in.
 #. Leave the unused spares tied.
 
-A spare flip-flop is already clocked, so it needs no new clock wire.
+A spare flip-flop is already clocked, but only by ``core_clk``. A fix in the
+``core_clk`` domain that needs a register therefore needs no new clock wire,
+while one in the ``fabric_clk`` domain would also move a spare's clock pin
+to the fabric clock tree.
 
 Revision
 ~~~~~~~~
 
-Read the release at ``REVISION`` (0x050). It reads 0x12 in release 1.2. Each
-of the eight bits comes from an ``adr_revision_bit`` wrapper that holds a
-``sg13g2_tiehi`` and a ``sg13g2_tielo`` under ``dont_touch``
+Read the release at ``REVISION`` (0x050). It reads 0x12 in release 1.2 and
+0x13 in release 1.3. Each of the eight bits comes from an
+``adr_revision_bit`` wrapper that holds a ``sg13g2_tiehi`` and a
+``sg13g2_tielo`` under ``dont_touch``
 (``u_regs.g_revision[i].u_bit.u_tie_hi`` and ``u_tie_lo``), and the read
 multiplexer takes the output of the tie that gives the bit's value. Both
 cells of a pair abut in one row next to the read logic. Bit 0 is at
@@ -486,3 +509,165 @@ The ECO placed 24,169 decoupling cells (14,737 ``sg13g2_decap_8`` and 9,432
 buffer or a clock gate. They stand only on clean free sites, which no routed
 Metal1 or Via1 shape covers. Of the 654,686 free sites, 564,490 are clean.
 The other free sites take plain fill, and no wire of release 1.1 moved.
+
+Metal-only change
+-----------------
+
+Release 1.3 fixes two defects of release 1.2 in metal alone, on the routed
+database of release 1.2, and moves ``REVISION`` to 0x13 in the same masks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Defect
+     - Release 1.2
+     - Release 1.3
+   * - Self-test false pass
+     - A core reset between the fabric's first synchronizer stage taking
+       ``done`` and its load edge cleared the ten ``march_fail`` flags, so
+       ``SELFTEST_RESULT`` read 0x0000_0001 after a failing march.
+     - ``march_fail`` has no reset and clears only when the next march
+       begins. ``done`` keeps its reset.
+   * - ``STEP`` clamp
+     - The clamp judged the whole written word, so 0x0400_0000 and
+       0xFC00_0100 stored 0x0200_0000.
+     - The clamp compares ``hwdata[25:0]`` with 0x0200_0000, as the
+       reference model does after masking to bits 25:0.
+
+No cell is added, removed, moved or resized, and the decoupling cells and
+fill stay. Only pins move between nets, 41 in all: the 29 inputs in the table
+below, and the outputs of the 11 spares and of the tie-high that drive the
+12 new nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Inputs
+     - Count
+     - Now driven by
+   * - ``RESET_B`` of the ten ``march_fail`` flip-flops
+     - 10
+     - ten new nets, each driven by a spare ``sg13g2_inv_1`` whose input
+       stays on its group's tie-low, a constant 1
+   * - the inputs that took ``hwdata[31:26]`` into the clamp, on
+       ``u_regs._0507_``, ``u_regs._0510_``, ``eco_u_regs._0650_``,
+       ``eco_u_regs._0651_``, ``tapeout_u_regs._0660_`` and
+       ``tapeout_u_regs._0661_``
+     - 18
+     - one new net driven by ``spare_g05_buf_4``, whose input stays on its
+       group's tie-low, a constant 0
+   * - bit 0 of the read multiplexer (``tapeout_u_regs._0649_`` pin ``B1``)
+     - 1
+     - ``u_regs.g_revision[0].u_bit.u_tie_hi`` in place of the ``u_tie_lo``
+       beside it
+
+The six gates are the compare of the ``STEP`` register and the two copies of
+it in the read cones that the ECOs of releases 1.1 and 1.2 added. The compare
+is OR-like in bits 31:26, so a constant 0 there leaves the other bits in
+control. The constant 0 comes through a spare ``buf_4`` rather than straight
+from a tie-low net, because the tie-low nets' wires climb to Metal4 in
+places, and rerouting one would change Metal4.
+
+Each flag takes its constant from a spare within 150 um on the flag's own
+side of its macro, where the straight line between them clears every macro
+by 20 um. ``spare_g33_inv_1_a`` was passed over, because its output
+lies under held Metal2 wires, where the router could only leave it on Metal1
+into the next cell's pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Drives
+     - Distance (um)
+   * - ``spare_g34_inv_1_a``
+     - the flag of ``g_engine[0].u_engine.u_bank0``
+     - 67.0
+   * - ``spare_g32_inv_1_a``
+     - the flag of ``g_engine[0].u_engine.u_bank1``
+     - 18.7
+   * - ``spare_g37_inv_1_a``
+     - the flag of ``g_engine[1].u_engine.u_bank0``
+     - 87.8
+   * - ``spare_g34_inv_1_b``
+     - the flag of ``g_engine[1].u_engine.u_bank1``
+     - 122.9
+   * - ``spare_g31_inv_1_b``
+     - the flag of ``g_engine[2].u_engine.u_bank0``
+     - 79.8
+   * - ``spare_g33_inv_1_b``
+     - the flag of ``g_engine[2].u_engine.u_bank1``
+     - 15.9
+   * - ``spare_g36_inv_1_a``
+     - the flag of ``g_engine[3].u_engine.u_bank0``
+     - 88.0
+   * - ``spare_g40_inv_1_b``
+     - the flag of ``g_engine[3].u_engine.u_bank1``
+     - 133.3
+   * - ``spare_g07_inv_1_a``
+     - the flag of ``u_pyramid.u_mem0``
+     - 69.1
+   * - ``spare_g11_inv_1_a``
+     - the flag of ``u_pyramid.u_mem1``
+     - 99.9
+   * - ``spare_g05_buf_4``
+     - the clamp's 18 inputs
+     - 68.3 to the nearest pin
+
+Neither fix needs a register, so no spare flip-flop is used. These spares are
+left for a later change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Left
+   * - ``sg13g2_inv_1``
+     - 112
+   * - ``sg13g2_buf_4``
+     - 60
+   * - ``sg13g2_dfrbp_1``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 122 each
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``,
+       ``sg13g2_xor2_1``
+     - 61 each
+
+The 61 tie-low cells stay, and every spare input, those of the used spares
+included, is still on its group's tie-low.
+
+Nets and masks
+~~~~~~~~~~~~~~
+
+28 nets change: the 12 new nets are routed, and the 16 nets that lost pins
+are trimmed. The trim drops only the Metal1 to Metal3, Via1 and Via2 pieces
+that led to a lost pin, and keeps every wire above Metal3. A dead branch that
+climbed to Metal4 stays as a short stub, with a Metal3 patch of the layer's
+least area under its via, in 7 places. Where a net's remaining wire lay over
+or beside a lost pin, within 0.4 um, that piece goes too, and the router
+joins the net's parts again on Metal1 to Metal3 (4 nets: ``net13840``,
+``net14351``, ``net8865`` and ``net8867``). Two nets lost every load and keep
+only their driver: ``net13819``, from the reset buffer ``load_slew13936``,
+whose input stays driven, and the tie-low net of revision bit 0.
+
+The router works on Metal1 to Metal3 with Via1 and Via2 only, a range set
+before it runs. Every other wire is held as special wiring in the routing
+session, so that nothing else moves, and the routes are then taken into the
+layout. The router's rule check around all 28 nets found no violation.
+
+Only Metal1 to Metal3, Via1 and Via2 can change. The change costs the masks
+of Metal1, Via1, Metal2, Via2 and Metal3. Before the change, the rebuilt
+release 1.2 GDS is checked against digests of each layer of the shipped
+release 1.2 GDS, and all 34 layers match.
+
+Software and tester
+~~~~~~~~~~~~~~~~~~~
+
+Read ``REVISION`` at 0x050 over the AHB. It reads 0x13 for release 1.3. Its
+bit 0 was changed by moving one multiplexer input from the tie-low to the
+tie-high of the same bit, and a later revision changes the same way in metal.
+
+A reset-capture or power-up pattern made from the release 1.2 netlist must
+mask the ten ``march_fail`` cells, which no longer reset, or you make the
+patterns again from the release 1.3 netlist (see Test above). Scan shift is
+unchanged: the eight chains are those that release 1.2 cut, seven core
+chains of 586 or 587 registers and the fabric chain of 277.

@@ -219,8 +219,9 @@ Registers
      - RW
      - 25:0
      - 0x0004_0000
-     - samples per column, 10 fraction bits (reset value 256.0); a value
-       above 0x0200_0000 is stored as 0x0200_0000
+     - samples per column, 10 fraction bits (reset value 256.0); bits
+       31:26 of a write are ignored, and a value of bits 25:0 above
+       0x0200_0000 is stored as 0x0200_0000
    * - 0x020
      - ``TILE``
      - RW
@@ -281,12 +282,30 @@ Registers
      - ``REVISION``
      - RO
      - 7:0
-     - 0x12
-     - release of the layout as two BCD digits (0x12 is release 1.2)
+     - 0x13
+     - release of the layout as two BCD digits (0x13 is release 1.3, and
+       release 1.2 reads 0x12)
 
 Offsets 0x048 and 0x04C are not in the table and answer ERROR. ``REVISION``
 is held in tie cells, one tie-high and one tie-low cell for each bit, so a
 metal-only change of the layout can change it (see the integration notes).
+Release 1.3 changed it in this way from 0x12 to 0x13.
+
+The clamp of ``STEP`` judges bits 25:0 of the write alone. Release 1.2 judged
+the whole word, so that a write with any of bits 31:26 set stored
+0x0200_0000.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Write to ``STEP``
+     - ``STEP`` reads
+   * - 0x0400_0000
+     - 0x0000_0000
+   * - 0xFC00_0100
+     - 0x0000_0100
+   * - 0xFFFF_FFFF
+     - 0x0200_0000
 
 Unused bits read 0 and ignore writes. The settings registers (``POST`` to
 ``PERSIST``) hold what you wrote, whether or not the core has taken it. The
@@ -420,7 +439,8 @@ self-test's registers hold:
 - the core hold is low, so the engines, the pyramid and the raster link run as
   without a self-test;
 - the core reset synchronizers are bypassed, so ``core_rst_n`` resets every
-  core register directly.
+  core register directly, except the ten fail flags, which have no reset
+  (see Resets below).
 
 A write of ``SELFTEST`` = 1 with ``test_mode`` high is still taken, and the
 sequencer runs its march, but no macro sees it. ``SELFTEST_RESULT`` is then
@@ -449,6 +469,12 @@ Resets
        reads 0 once the fabric has seen the reset. The core starts as after
        any core reset, with no new march.
    * - Core
+     - around the end of the march
+     - If the fabric has seen ``done``, that is, its load edge has passed,
+       ``SELFTEST_RESULT`` keeps the result of the march. Otherwise the test
+       is aborted as above, and ``SELFTEST_RESULT`` reads 0. After a failing
+       march it never reads ``DONE`` with ``FAIL`` clear.
+   * - Core
      - after a test
      - ``SELFTEST_RESULT`` keeps the result, and no new march starts.
    * - Fabric
@@ -460,9 +486,27 @@ Resets
        and runs as a new test, whose result alone is shown.
 
 The self-test's own registers in the core are reset only by ``core_rst_n``,
-never by the hold. A core reset never starts a test. The core takes a
-request only on a rise of it that follows a low level seen since the core's
-reset ended.
+never by the hold, with the exception of the fail flags below. A core reset
+never starts a test. The core takes a request only on a rise of it that
+follows a low level seen since the core's reset ended.
+
+Each macro has one fail flag in the core, ``u_selftest.march_fail`` in the
+macro's wrapper (``u_pyramid.u_mem0``, ``u_pyramid.u_mem1`` and
+``g_engine[e].u_engine.u_bank<b>``). From release 1.3 these ten flags have no
+reset. They are the only core registers that ``core_rst_n`` does not reset,
+with ``test_mode`` high as well. They power up unknown, are cleared when a
+march begins and then hold until the next march begins, so that a core reset
+after the end of a march cannot clear them before the fabric has copied
+them. ``done`` keeps its reset. A reset-capture pattern made from the
+netlist of release 1.2 must mask these ten cells, or be made again from the
+netlist of release 1.3.
+
+In release 1.2 the core reset cleared the ten flags. A core reset that fell
+after the fabric's first synchronizer stage had taken ``done`` and before
+its load edge made ``SELFTEST_RESULT`` read 0x0000_0001 (``DONE`` without
+``FAIL``) after a failing march, until the next ``START``. On a part that
+reads ``REVISION`` as 0x12, keep ``core_rst_n`` high from the write of
+``START`` until ``SELFTEST_RESULT`` shows ``DONE``.
 
 Using the block
 ---------------

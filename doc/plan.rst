@@ -1102,3 +1102,168 @@ spares, their 81 clock buffers, the read cones and the repair's buffers, with
 decap and fill not counted), 101 removed, none moved or resized, and
 1,059 nets rerouted (the read cones, the spares' tie and clock nets, the
 relinked chains and the nets that the router moved beside them).
+
+Metal-only change
+-----------------
+
+Release 1.3 fixes two defects of release 1.2 as a metal-only change on the
+routed database of release 1.2, and moves ``REVISION`` from 0x12 to 0x13 in
+the same masks. The patches of release 1.2 are frozen with those of releases
+1.0 and 1.1. The new change is the pair ``eco/metalfix/rtl.patch`` and
+``eco/metalfix/tb.patch``, which make applies after them. No cell is added,
+removed, moved or resized, and the decap and fill of release 1.2 stay. Only
+pins move between nets, and the router reroutes only the nets whose pins
+changed, on Metal1 to Metal3. What you see at the registers is in the
+interface document, sections Registers and Memory self-test.
+
+Defects
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Defect
+     - Failing case in release 1.2
+     - Fix in the RTL
+   * - M1, self-test false pass
+     - A march fails in a macro. The core sets ``done``, the fabric's first
+       synchronizer stage takes it, and ``core_rst_n`` falls before the
+       fabric's load edge two fabric cycles later. The core reset clears the
+       ten ``march_fail`` flags at once, the fabric loads them as zeros in
+       the cycle of the synchronized ``done``, and ``SELFTEST_RESULT`` reads
+       0x0000_0001 until the next ``START``.
+     - ``march_fail`` has no reset. It clears only when the next march
+       begins, in the cycle in which the port's march enable rises, as it
+       did before. ``done`` keeps its reset.
+   * - M2, ``STEP`` clamp
+     - A write of 0x0400_0000 or 0xFC00_0100 stores 0x0200_0000, because
+       the clamp compares the whole written word. Bits 31:26 are unused and
+       must ignore writes, and the reference model masks to bits 25:0 before
+       it clamps.
+     - The clamp compares ``hwdata[25:0]`` with 0x0200_0000.
+   * - Revision
+     - ``REVISION`` must read 0x13.
+     - the parameter of the bit-0 wrapper
+
+With M1 fixed, a flag stands still from the end of one march to the start of
+the next, as the fabric's qualified copy assumes. A core reset after the
+fabric's load edge keeps the finished march's result. One before it aborts
+the test, and ``SELFTEST_RESULT`` reads 0. The ten flags are then the only
+core registers that ``core_rst_n`` does not reset, in test mode too, where
+``test_mode`` bypasses the reset synchronizer and the reset port drives
+every other core register directly. They power up unknown and are cleared
+when a march starts.
+
+Pin edits
+~~~~~~~~~
+
+The difference step of release 1.1 compares the synthesis of the patched
+sources with that of release 1.2, and ``scripts/metalfix_map.py`` turns the
+changed endpoints into pin edits on the cells of the routed release 1.2
+netlist. With the edits applied, every endpoint of that netlist is checked
+against the new synthesis by random simulation, and the changed ones are
+proved equal. The change moves 41 pins: 29 inputs, and the outputs of the 12
+cells that drive the new nets.
+
+- M1. ``RESET_B`` of each ``march_fail`` flip-flop moves from the core reset
+  to a new net driven by a spare ``sg13g2_inv_1``, whose input stays on its
+  group's tie-low, so its output is a constant 1. 10 inputs.
+- M2. Six gates fold ``hwdata[31:26]`` into the clamp's compare:
+  ``u_regs._0507_`` and ``u_regs._0510_`` in the ``STEP`` register, and
+  ``eco_u_regs._0650_``, ``eco_u_regs._0651_``, ``tapeout_u_regs._0660_``
+  and ``tapeout_u_regs._0661_``, the copies of the compare in the read cones
+  that the ECOs of releases 1.1 and 1.2 added. The compare is OR-like in
+  those bits, so their 18 inputs move to a constant 0, one new net driven by
+  ``spare_g05_buf_4`` with its input on its group's tie-low. 18 inputs.
+- Revision. Input ``B1`` of the read multiplexer ``tapeout_u_regs._0649_``
+  moves from ``u_regs.g_revision[0].u_bit.u_tie_lo`` to the ``u_tie_hi``
+  beside it. 1 input.
+
+A constant 0 comes through a spare buffer rather than straight from a tie-low
+net, because those nets' wires climb to Metal4 in places, and rerouting one
+would change Metal4. A cell whose output loses every load stays in place
+with its inputs driven.
+
+Each flag takes the nearest free spare inverter within 150 um on the flag's
+own side of its macro, that is, one to which the straight line clears every
+macro by 20 um. The distances run from 15.9 to 133.3 um, and the buffer is
+68.3 um from the nearest of its 18 pins. ``spare_g33_inv_1_a`` is passed
+over, because its output lies under held Metal2 wires, where the router could
+leave it only on Metal1 into the next cell's pin. The integration notes,
+section Metal-only change, list the spares used and those left. The spare
+flip-flops are ``core_clk`` sinks only, so a later fix in the ``fabric_clk``
+domain that needs a register would also move a spare's clock pin. Neither
+defect needs one.
+
+Wires
+~~~~~
+
+28 nets change: 12 new nets and 16 nets that lost pins. A net that lost pins
+is trimmed, not rerouted. The trim drops only the Metal1 to Metal3, Via1 and
+Via2 pieces that led to a lost pin, and keeps every wire above Metal3. A dead
+branch that climbed to Metal4 stays as a short stub, with a Metal3 patch of
+the layer's least area under its via (7 such places). Where a net's remaining
+wire lies over or beside a lost pin, within 0.4 um, that piece goes too, and
+the router joins the net's parts again on Metal1 to Metal3 (4 nets:
+``net13840``, ``net14351``, ``net8865`` and ``net8867``). Two nets lose every
+load and keep only their driver: ``net13819``, from the reset buffer
+``load_slew13936``, whose input stays driven, and the tie-low net of revision
+bit 0.
+
+The router is given Metal1 to Metal3 with Via1 and Via2 before it runs.
+Every other wire is held as special wiring in the routing session, so that
+the router takes it as fixed and routes nothing else, and the routes of the
+new nets and the joins are then taken into the trimmed layout. The router's
+rule check around all 28 nets must find no violation.
+
+Masks
+~~~~~
+
+The change may alter Metal1 to Metal3, Via1 and Via2 only. The shipped masks
+of release 1.2 are its release GDS, so the digests of each of its layers are
+committed with release 1.3, never the GDS. The metal-only stage first checks
+the rebuilt release 1.2 GDS against those digests, layer by layer, and stops
+on any difference. All 34 layers match. The layers in which release 1.3
+differs from the digests are the masks that the change costs: Metal1, Via1,
+Metal2, Via2 and Metal3.
+
+Method
+~~~~~~
+
+``make metalfix-layout`` runs these stages on the routed database of release
+1.2, each from the result of the one before:
+
+0. Masks. The rebuilt release 1.2 GDS is checked against the committed
+   digests.
+1. Map. The patched sources are synthesized with the script of release 1.0,
+   and the difference is turned into pin edits.
+2. Edit. The pins move between nets, and the new nets are made.
+3. Trim. The nets that lost pins are trimmed, and the joins are listed.
+4. Route. The new nets and the joins are routed on Metal1 to Metal3 with
+   every other wire held.
+5. Splice. The routes are taken into the trimmed layout.
+6. Finish. The router's rule check around the changed nets, and the
+   parasitics.
+
+The sign-off configuration ``siarnaq_adr-metalfix`` includes the same locked
+limits and holds the change to its start with a ``[frozen]`` table: ports,
+pins, pin order, outline, base layers and clock tree, and the layers Via3,
+Metal4, Via4, Metal5, TopVia1 and TopMetal1. The goals are 0 cells added,
+removed, moved and resized, at most 28 nets rerouted, and
+``bench_selftest_cycles`` at most 10,500 as before. Each fix has a fault
+whose patch takes the fix back in ``eco/metalfix/rtl.patch``, and the bench
+of the sign-off must catch it.
+
+Tests
+~~~~~
+
+The bench cannot see the end of a march before the fabric loads the result,
+and the model bounds that end only within about 290 core cycles. The M1 run
+therefore measures the end on an unreset failing march of the same run, and
+places one core reset in each fabric cycle from 7 before to 2 after it. Its
+compare accepts 0 or the full failing result at every read and fails on
+``DONE`` with ``FAIL`` clear. The M2 run writes ``STEP`` with bits 31:26 set
+and reads it back. The sign-off's twelve stay twelve: ``metalfix/registers``,
+which reads ``REVISION`` as 0x13 and carries the M2 writes, takes the place
+of ``tapeout/registers``, and the M1 run that of ``forwarding``. The
+verification document gives the runs.
