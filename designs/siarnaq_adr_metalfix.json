@@ -64,13 +64,13 @@
       "+test=fabric_reset",
       "+test=stalls",
       "+test=zoom",
+      "+test=forwarding",
       "+test=overrun",
       "+test=macros +suite=selftest",
       "+test=resets +suite=selftest",
       "+test=traffic +suite=selftest",
       "+test=registers +suite=metalfix",
-      "+test=test_mode +suite=tapeout",
-      "+test=result_reset +suite=metalfix"
+      "+test=test_mode +suite=tapeout"
     ]
   },
   "spec": "doc/interface.rst",

@@ -340,9 +340,11 @@ are its findings. Bench runs named ``metalfix/NAME`` are ``+test=NAME
      - The sign-off takes at most twelve runs, and release 1.2 uses twelve.
        ``tapeout/registers`` among them reads ``REVISION`` as 0x12 and fails
        on release 1.3, and two new runs make fourteen.
-     - ``metalfix/registers`` takes the place of ``tapeout/registers``, and
-       the M1 run that of ``forwarding``. The twelve take 21.8 s in
-       Verilator, so both faults are caught by the sign-off's bench.
+     - ``metalfix/registers`` takes the place of ``tapeout/registers``. The
+       M1 run would fit in time (the twelve with it took 21.8 s), but only
+       in the place of ``forwarding``, and without ``forwarding`` one more
+       mutant survived, so it stays outside the twelve and its fault runs it
+       by command and reads its report.
      - the sign-off's design, bench and fault checks on the release 1.3
        configuration
    * - U3

@@ -1265,5 +1265,7 @@ compare accepts 0 or the full failing result at every read and fails on
 ``DONE`` with ``FAIL`` clear. The M2 run writes ``STEP`` with bits 31:26 set
 and reads it back. The sign-off's twelve stay twelve: ``metalfix/registers``,
 which reads ``REVISION`` as 0x13 and carries the M2 writes, takes the place
-of ``tapeout/registers``, and the M1 run that of ``forwarding``. The
-verification document gives the runs.
+of ``tapeout/registers``. The M1 run stays outside them, because the only
+place it could take, ``forwarding``'s, catches a mutant that no other run
+catches. Its fault runs it by command. The verification document gives the
+runs.

@@ -86,6 +86,16 @@ metalfix-bench: $(METALFIX_BENCH_BINARY)
 	$(METALFIX_MISS_CHECK) $(METALFIX_BENCH_DIR)/logs/miss/$(METALFIX_MISS_RUN).log || status=1; \
 	exit $$status
 
+# One run of the release 1.3 suite in Verilator, such as METALFIX_TEST=result_reset
+METALFIX_TEST ?= result_reset
+
+.PHONY: metalfix-bench-one
+
+metalfix-bench-one: $(METALFIX_BENCH_BINARY)
+	@$(METALFIX_SRC)/tb/run_tests.sh $(METALFIX_BENCH_DIR)/logs/$(METALFIX_SUITE) . "$(METALFIX_TEST)" \
+		$(abspath $(METALFIX_BENCH_BINARY)) +suite=$(METALFIX_SUITE) \
+		|| { grep -m 5 "^ERROR\|core resets:" $(METALFIX_BENCH_DIR)/logs/$(METALFIX_SUITE)/$(METALFIX_TEST).log; exit 1; }
+
 # Every run in the simulator, four-state. Its target passes no plusargs, so each suite's runs start
 # in a folder whose tests/cases is that suite's.
 metalfix-bench-four-state: $(METALFIX_BENCH_FILES)
