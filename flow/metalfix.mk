@@ -214,3 +214,9 @@ $(METALFIX_MASKS_DIR)/changed.txt: $(METALFIX_RESULT).gds $(MASKS_DIGESTS) scrip
 	set -o pipefail; $(KLAYOUT_PYTHON) scripts/gds_masks.py compare $(METALFIX_RESULT).gds $(MASKS_DIGESTS) \
 	  --threads $(MASKS_THREADS) 2>&1 | tee $@.new
 	mv $@.new $@
+
+# every cell of release 1.2 unchanged: name, master, place, orientation and status
+.PHONY: metalfix-cells-check
+
+metalfix-cells-check: $(METALFIX_RESULT).def
+	$(PYTHON) scripts/check_cells_kept.py $(METALFIX_START).def $(METALFIX_RESULT).def

@@ -98,12 +98,31 @@ set_routing_layers -signal Metal1-Metal3
 global_route -verbose
 detailed_route -output_drc $reports/metalfix_route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal3 \
   -verbose 1
+# Count the violations apart from those of a bridged net against its own pins, which this session
+# unhooked; the final stage checks the joined layout by the same rules.
 set violations 0
+set unhooked_only 0
 if {[file exists $reports/metalfix_route_drc.rpt]} {
-  set violations [llength [regexp -all -inline {violation type} [read [set drc [open $reports/metalfix_route_drc.rpt]]]]]
+  set drc [open $reports/metalfix_route_drc.rpt]
+  set text [read $drc]
   close $drc
+  foreach item [lrange [split [string map {"violation type:" \x01} $text] \x01] 1 end] {
+    set sources [regexp -all -inline {(?:net|iterm):\S+} $item]
+    set bridged 0
+    foreach source $sources {
+      if {[string match net:* $source] && [dict exists $bridges [string map {\\ {}} [string range $source 4 end]]]} {
+        set bridged 1
+      }
+    }
+    if {$bridged && [llength [regexp -all -inline {net:} $item]] <= 1} {
+      incr unhooked_only
+    } else {
+      incr violations
+    }
+  }
 }
 eco_figure route_violations $violations
+eco_figure route_violations_at_unhooked_pins $unhooked_only
 
 # Drop the held wiring before the DEF is written: only the new nets' wires are taken from it, and
 # some held shapes are odd in width, which special wiring cannot write.

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Full build and sign-off of the three releases
+# Full build and sign-off of the four releases
 
 set -u
 cd "$(dirname "$0")/.."
@@ -9,6 +9,7 @@ source scripts/steps.sh
 routed=build/route/siarnaq_adr
 eco=build/eco/layout/siarnaq_adr
 tapeout=build/tapeout/layout/siarnaq_adr
+metalfix=build/metalfix/layout/siarnaq_adr
 
 # release 1.0, rebuilt from the frozen files
 step layout make gds handoff
@@ -61,5 +62,32 @@ step tapeout-spares make tapeout-spares-check
 step tapeout-chains make tapeout-chains-check
 step tapeout-revision make tapeout-revision-check
 step tapeout-two-engines make tapeout-bench-engines2
+
+# release 1.3, the metal-only change on the release 1.2 database; the 1.1 and 1.2 runs that CI
+# leaves to the later releases run here
+step eco-function signoff run signoff/siarnaq_adr_selftest.toml --only lock,design,bench,coverage,mutants --out build/signoff/selftest-function
+step tapeout-vectors make tapeout-cases-check
+step tapeout-four-state make tapeout-bench-four-state
+step metalfix-layout make metalfix-layout metalfix-gds metalfix-handoff metalfix-masks
+step metalfix-masks-selftest make masks-selftest
+step metalfix-sign-off signoff run signoff/siarnaq_adr_metalfix.toml ${SIGNOFF_ARGS:-}
+step metalfix-equivalence make metalfix-equiv
+step metalfix-scan-shift make metalfix-scan
+step metalfix-reset-known make gate-reset GATE_NETLIST=$metalfix.v GATE_DIR=build/metalfix/gatesim
+step metalfix-clock make metalfix-clock-check
+step metalfix-utilization python3 scripts/check_floorplan.py $metalfix.def flow/flow.mk
+step metalfix-macros python3 scripts/check_macros.py $metalfix.v
+step metalfix-timing make metalfix-timing
+step metalfix-raster-loop python3 scripts/check_raster_loop.py build/metalfix/layout/reports/timing_metalfix_func.rpt.raster_loop
+step metalfix-exceptions make metalfix-exceptions-report
+step metalfix-models make metalfix-models-check
+step metalfix-abstract make metalfix-abstract-check
+step metalfix-cells make metalfix-cells-check
+step metalfix-spares make metalfix-spares-check
+step metalfix-chains make metalfix-chains-check
+step metalfix-revision make metalfix-revision-check
+step metalfix-bench make metalfix-bench
+step metalfix-two-engines make metalfix-bench-engines2
+step metalfix-coverage make metalfix-coverage
 
 finish
