@@ -114,8 +114,20 @@ run is in the file named in the first column.
      - 0
      - 0
      - 3.942, 52.9%
+   * - ``metalfix-01.rst``
+     - fe678fe
+     - release 1.3: metal-only change on ``tapeout-01``, 41 pins moved, 28
+       nets rerouted in Metal1 to Metal3, five masks changed, GDS, sign-off
+       OPEN on one ``tool:`` row (cells_added), own checks PASS
+     - +0.344
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 3.942, 52.9%
 
-The hand-off records ``abstract-02`` and ``models-02`` and the release
+The bench record ``metalfix-repro`` gives the runs that reproduced both
+defects of release 1.2. The hand-off records ``abstract-02`` and ``models-02`` and the release
 records ``release-1.0``, ``release-1.1`` and ``release-1.2`` stand beside
 these. The release run of 1.1 (commit 0c75cb2) rebuilt both layouts with the
 figures of ``route-07`` and ``eco-01``, and the release run of 1.2 (commit

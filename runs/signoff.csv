@@ -16,6 +16,24 @@ siarnaq_adr,setup_slack_ns,1.09023
 siarnaq_adr,synth_cells,20057
 siarnaq_adr,timed_endpoints,29554
 siarnaq_adr,wire_length_um,1.66937e+06
+siarnaq_adr-metalfix,bench_dropped_beats,0
+siarnaq_adr-metalfix,bench_ingest_msps,920
+siarnaq_adr-metalfix,bench_selftest_cycles,10256
+siarnaq_adr-metalfix,bench_step_cycles,9
+siarnaq_adr-metalfix,bench_tile_cycles,1055
+siarnaq_adr-metalfix,cell_area_um2,532091
+siarnaq_adr-metalfix,core_area_um2,3.85387e+06
+siarnaq_adr-metalfix,die_area_um2,3.94191e+06
+siarnaq_adr-metalfix,excepted_endpoints,13347
+siarnaq_adr-metalfix,exceptions,15
+siarnaq_adr-metalfix,hold_slack_ns,0.054607
+siarnaq_adr-metalfix,max_delays_ns,8.695
+siarnaq_adr-metalfix,period_ns,8.695
+siarnaq_adr-metalfix,power_mw,56.7395
+siarnaq_adr-metalfix,setup_slack_ns,0.343874
+siarnaq_adr-metalfix,synth_cells,21290
+siarnaq_adr-metalfix,timed_endpoints,33163
+siarnaq_adr-metalfix,wire_length_um,1.9787e+06
 siarnaq_adr-selftest,bench_dropped_beats,0
 siarnaq_adr-selftest,bench_ingest_msps,920
 siarnaq_adr-selftest,bench_selftest_cycles,10256
