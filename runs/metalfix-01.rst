@@ -158,3 +158,14 @@ The AHB read path lost 27 ps because the new net from ``spare_g05_buf_4``
 runs among the register slave's gates beside it. Nothing else in the timing
 moved by more than a picosecond, and the masks of Via3 to TopMetal1 and every
 base layer are those of release 1.2, digest for digest.
+
+Decks
+-----
+
+The kit's DRC deck with its extra rules ran once on the release 1.3 GDS
+(``make metalfix-drc``, ``signoff/siarnaq_adr_metalfix_drc.toml``): 862 rules
+and no marker, in 42 minutes. A copy of that GDS filled by
+``scripts/fill_gds.py`` passed the deck with its density rules (``make
+metalfix-fill-check``): 590 rules and no marker. The SRAMs are black boxes to
+both, as in every earlier run.
+
