@@ -119,14 +119,16 @@ tapeout-bench-engines2: $(TAPEOUT_ENGINES2_FILES)
 	exit $$status
 
 # Regenerate every vector with the release 1.2 model, those of releases 1.0 and 1.1 included, and
-# compare
+# compare. The folders of later suites, which this model cannot write, are named and left out.
+TAPEOUT_LATER_SUITES := metalfix
+
 tapeout-cases-check: $(TAPEOUT_SRC)/applied
 	@set -e; \
 	scratch=$$(mktemp -d); \
 	trap 'rm -rf "$$scratch"' EXIT; \
 	$(PYTHON) -B $(TAPEOUT_SRC)/model/cases.py --out "$$scratch"; \
-	echo "comparing tests/cases with the release 1.2 model"; \
-	diff -r -q "$$scratch" tests/cases; \
+	echo "comparing tests/cases with the release 1.2 model, without the later suites: $(TAPEOUT_LATER_SUITES)"; \
+	diff -r -q $(addprefix -x ,$(TAPEOUT_LATER_SUITES)) "$$scratch" tests/cases; \
 	echo "tests/cases matches the release 1.2 model"
 
 # Line and branch coverage of the register slave and the revision bits, over every run or over
