@@ -5,7 +5,11 @@ MASKS_GDS ?= $(TAPEOUT_RESULT).gds
 MASKS_DIR ?= $(BUILD)/masks
 MASKS_THREADS ?= 4
 
-.PHONY: masks-check masks-selftest
+.PHONY: masks-digest masks-check masks-selftest
+
+# digests of the shipped release 1.2 GDS, written once from the release build of 1.2
+masks-digest: scripts/gds_masks.py
+	$(KLAYOUT_PYTHON) scripts/gds_masks.py digest $(MASKS_GDS) --out $(MASKS_DIGESTS) --threads $(MASKS_THREADS)
 
 # rebuilt release 1.2 GDS against the shipped masks, layer by layer
 masks-check: scripts/gds_masks.py

@@ -148,6 +148,14 @@ def layer_order(key):
     return int(layer), int(datatype)
 
 
+def project_path(path):
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    relative = os.path.relpath(os.path.abspath(path), root)
+    if relative.startswith(".."):
+        sys.exit(f"gds_masks: FAIL {path} lies outside the project, give it by its path inside")
+    return relative
+
+
 def write_digests(found, path, source, top_name, layout_unit):
     lines = [f"{GENERATED} from {source}, top cell {top_name}", METHOD, f"# klayout {db.__version__}, database unit {layout_unit} um", COLUMNS]
     for key in sorted(found, key=layer_order):
@@ -228,7 +236,7 @@ def main():
         found, top_name, layout_unit = digest(args.gds, args.top, args.threads)
         if not found:
             sys.exit(f"gds_masks: FAIL {args.gds} has no geometry under its top cell")
-        write_digests(found, args.out, args.gds, top_name, layout_unit)
+        write_digests(found, args.out, project_path(args.gds), top_name, layout_unit)
         say(f"wrote {len(found)} layers to {args.out}")
         return 0
 
