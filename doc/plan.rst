@@ -1269,3 +1269,224 @@ of ``tapeout/registers``. The M1 run stays outside them, because the only
 place it could take, ``forwarding``'s, catches a mutant that no other run
 catches. Its fault runs it by command. The verification document gives the
 runs.
+
+Low-power respin
+----------------
+
+Release 2.0 is the next tape-out of the block, with every mask new. Its
+sources are those of release 1.3 with a power patch, and it is laid out again
+from synthesis at 115 MHz in the outline of release 1.3, with the same ports,
+pins and pin order, so that the integrator's top takes it unchanged. The
+target is at most 50.0 mW at the workload, against 56.74 mW for release 1.3,
+with every other target of release 1.3 held.
+
+Power of release 1.3
+~~~~~~~~~~~~~~~~~~~~
+
+``scripts/power_units.py`` reads the sign-off's instance power and the
+routed netlist, and sums the power by unit and by kind. A clock buffer is
+split between the units of the sinks below it, in proportion to their count.
+On the release run of release 1.3 (``runs/release-1.3``), in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Clock buffers
+     - Clock gates
+     - Macros
+     - Logic
+     - Total
+   * - ``u_pyramid``
+     - 1.799
+     - 1.823
+     - 0.054
+     - 4.575
+     - 0.272
+     - 8.523
+   * - ``g_engine[0..3]``
+     - 2.516
+     - 2.779
+     - 0.019
+     - 25.320
+     - 0.124
+     - 30.758
+   * - ``u_mapper``
+     - 2.624
+     - 1.191
+     - 0
+     - 0
+     - 0.051
+     - 3.866
+   * - ``u_cdc``
+     - 1.969
+     - 0.838
+     - 0
+     - 0
+     - 0.003
+     - 2.810
+   * - self-test
+     - 1.156
+     - 1.211
+     - 0.017
+     - 0
+     - 0.001
+     - 2.385
+   * - ``u_readout``
+     - 1.143
+     - 1.051
+     - 0.004
+     - 0
+     - 0.038
+     - 2.235
+   * - spares
+     - 0.755
+     - 1.314
+     - 0
+     - 0
+     - 0
+     - 2.069
+   * - ``u_record``
+     - 1.068
+     - 0.476
+     - 0
+     - 0
+     - 0.010
+     - 1.555
+   * - ``u_ingest``
+     - 0.882
+     - 0.224
+     - 0
+     - 0
+     - 0.162
+     - 1.269
+   * - ``u_regs``, reset, top-level logic
+     - 0.256
+     - 0.137
+     - 0.002
+     - 0
+     - 0.875
+     - 1.270
+   * - Total
+     - 14.168
+     - 11.045
+     - 0.095
+     - 29.895
+     - 1.537
+     - 56.740
+
+The self-test counts the sequencer and the ten ports inside the SRAM
+wrappers. A register with its clock running costs 4.4 to 4.8 uW in the
+mapper, the crossing and the record, and about 1.8 uW behind a gate that is
+mostly closed, as in the readout and the pyramid. Each unit's clock buffers
+add 1.7 to 3.7 uW a register.
+
+SRAM ports
+~~~~~~~~~~
+
+The macros' accesses are the function. A port clocked with its enable high
+costs about 36 pJ for a read and 42 pJ for a write, and about 0.4 pJ with the
+enable low. The workload run was probed at every ``core_clk`` edge (15,950
+cycles): every cycle with a port enabled reads or writes, and no read is
+dropped, since each read's data reaches the mapper's merge or the engine's
+update two cycles later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Enabled
+     - Reads
+     - Writes
+     - Writes that leave the word unchanged
+   * - ``u_pyramid.u_mem0``
+     - 3,940 (24.7%)
+     - 0
+     - 3,940
+     - 774
+   * - ``u_pyramid.u_mem1``
+     - 5,389 (33.8%)
+     - 722
+     - 4,667
+     - 900
+   * - Raster port A, each of eight
+     - 4,926 to 4,996 (about 31%)
+     - all
+     - 0
+     - none
+   * - Raster port B, each of eight
+     - 5,471 to 5,541 (about 34.6%)
+     - 0
+     - all
+     - 545 to 561
+
+An unchanged write can only be known by a read, and about 512 of them in each
+raster bank are the clear after reset, which the array needs since it powers
+up unknown. No enable is idle, so the SRAM ports give nothing to the budget
+and their enables stay as they are.
+
+Budget
+~~~~~~
+
+A gate saves the power of the registers behind it, with their share of the
+unit's clock buffers, in the cycles in which it is closed and was open in
+release 1.3. The estimate below takes 70% of that, since a register that
+loads still switches its data and output, and the tree above the gates keeps
+running. Each new gate costs about 4 uW at its own clock pin. The open
+shares were measured on the workload run of the patched RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3, mW
+     - Registers gated
+     - Expected saving, mW
+   * - Mapper settings, walk and column registers
+     - 3.815
+     - 573 of 594
+     - 2.42
+   * - Crossing copies and snapshots
+     - 2.807
+     - 394 of 438
+     - 1.68
+   * - Self-test counters, broadcast and ports
+     - 2.367
+     - 223 of 328
+     - 1.13
+   * - Readout FIFO entries
+     - 2.194
+     - 520 of 617
+     - 1.13
+   * - Engines' queue and capture registers
+     - 5.295 (registers and clock buffers)
+     - 400 of 900
+     - 1.06
+   * - Pyramid staging, counters and pairs
+     - 3.622 (registers and clock buffers)
+     - 512 of 1,008
+     - 0.93
+   * - Record settings and counters
+     - 1.544
+     - 172 of 224
+     - 0.79
+   * - Spare flip-flops behind a closed spare gate
+     - 2.069
+     - 122 of 122
+     - 1.20, after 61 spare gates
+   * - New gates' clock pins, 71 in the RTL
+     - 0
+     - 
+     - -0.28
+   * - Total
+     - 56.74
+     - 
+     - 10.06
+
+The estimate gives 46.7 mW, a margin of 3.3 mW under the goal. A floor of
+2.75 uW a register saved, with no clock buffer counted, gives 4.8 mW from
+the RTL and 1.2 mW from the spares, 50.7 mW, which misses the goal. The
+first layout of the patched RTL therefore decides the budget: its sign-off
+power by unit and kind stands beside this table, and any item that falls
+short of its estimate is named there.
