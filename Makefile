@@ -39,6 +39,7 @@ include flow/tapeout.mk
 include eco/metalfix/eco.mk
 include flow/masks.mk
 include flow/metalfix.mk
+include lowpower/eco.mk
 
 .PHONY: ci
 ci:
