@@ -168,22 +168,7 @@ $(call release_views,metalfix-,$(METALFIX_DIR),$(METALFIX_RESULT),$(METALFIX_RES
 $(eval $(call EXCEPTIONS_RULES,metalfix-exceptions-report,$(METALFIX_RESULT),$(METALFIX_DIR)/exceptions))
 
 # the kit's DRC with its extra rules on the GDS, and a filled copy through the density rules
-METALFIX_FILL_DIR := $(METALFIX_DIR)/fill
-
-.PHONY: metalfix-drc metalfix-fill metalfix-fill-check
-
-metalfix-drc: $(METALFIX_RESULT).gds
-	signoff run signoff/$(TOP)_metalfix_drc.toml --only drc -j $(FILL_THREADS) --out $(BUILD)/signoff/metalfix-drc
-
-metalfix-fill: $(METALFIX_FILL_DIR)/$(TOP).gds
-
-$(METALFIX_FILL_DIR)/$(TOP).gds: $(METALFIX_RESULT).gds scripts/fill_gds.py
-	@mkdir -p $(@D)
-	$(FILL_PYTHON) scripts/fill_gds.py $(METALFIX_RESULT).gds $@ --top $(TOP) --threads $(FILL_THREADS) 2>&1 \
-	  | tee $(METALFIX_FILL_DIR)/fill.log; exit $${PIPESTATUS[0]}
-
-metalfix-fill-check: $(METALFIX_FILL_DIR)/$(TOP).gds
-	signoff run signoff/$(TOP)_metalfix_fill.toml --only drc -j $(FILL_THREADS) --out $(BUILD)/signoff/metalfix-fill
+$(call release_decks,metalfix-,metalfix,$(METALFIX_DIR),$(METALFIX_RESULT))
 
 # own checks: spares used and left, chain lengths, and the revision's tie pairs
 .PHONY: metalfix-spares-check metalfix-chains-check metalfix-revision-check

@@ -208,22 +208,7 @@ $(call release_views,tapeout-,$(TAPEOUT_DIR),$(TAPEOUT_RESULT),$(TAPEOUT_RESULT)
 $(eval $(call EXCEPTIONS_RULES,tapeout-exceptions-report,$(TAPEOUT_RESULT),$(TAPEOUT_DIR)/exceptions))
 
 # the kit's DRC with its extra rules on the GDS, and a filled copy through the density rules
-TAPEOUT_FILL_DIR := $(TAPEOUT_DIR)/fill
-
-.PHONY: tapeout-drc tapeout-fill tapeout-fill-check
-
-tapeout-drc: $(TAPEOUT_RESULT).gds
-	signoff run signoff/$(TOP)_tapeout_drc.toml --only drc -j $(FILL_THREADS) --out $(BUILD)/signoff/tapeout-drc
-
-tapeout-fill: $(TAPEOUT_FILL_DIR)/$(TOP).gds
-
-$(TAPEOUT_FILL_DIR)/$(TOP).gds: $(TAPEOUT_RESULT).gds scripts/fill_gds.py
-	@mkdir -p $(@D)
-	$(FILL_PYTHON) scripts/fill_gds.py $(TAPEOUT_RESULT).gds $@ --top $(TOP) --threads $(FILL_THREADS) 2>&1 \
-	  | tee $(TAPEOUT_FILL_DIR)/fill.log; exit $${PIPESTATUS[0]}
-
-tapeout-fill-check: $(TAPEOUT_FILL_DIR)/$(TOP).gds
-	signoff run signoff/$(TOP)_tapeout_fill.toml --only drc -j $(FILL_THREADS) --out $(BUILD)/signoff/tapeout-fill
+$(call release_decks,tapeout-,tapeout,$(TAPEOUT_DIR),$(TAPEOUT_RESULT))
 
 # own checks: distance to the spare groups, chain lengths, and the revision's tie pairs
 .PHONY: tapeout-spares-check tapeout-chains-check tapeout-revision-check
