@@ -282,14 +282,17 @@ Registers
      - ``REVISION``
      - RO
      - 7:0
-     - 0x13
-     - release of the layout as two BCD digits (0x13 is release 1.3, and
-       release 1.2 reads 0x12)
+     - 0x20
+     - release of the layout as two BCD digits (0x20 is release 2.0,
+       release 1.3 reads 0x13 and release 1.2 reads 0x12)
 
 Offsets 0x048 and 0x04C are not in the table and answer ERROR. ``REVISION``
 is held in tie cells, one tie-high and one tie-low cell for each bit, so a
 metal-only change of the layout can change it (see the integration notes).
-Release 1.3 changed it in this way from 0x12 to 0x13.
+Release 1.3 changed it in this way from 0x12 to 0x13. Release 2.0 is a new
+layout and sets 0x20 in its sources. Nothing else at the ports changes in
+release 2.0, and every run of release 1.3 gives the same outputs in the same
+cycles.
 
 The clamp of ``STEP`` judges bits 25:0 of the write alone. Release 1.2 judged
 the whole word, so that a write with any of bits 31:26 set stored
