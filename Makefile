@@ -36,6 +36,7 @@ include eco/eco.mk
 include flow/eco.mk
 include eco/tapeout/eco.mk
 include flow/tapeout.mk
+include eco/bench.mk
 include eco/metalfix/eco.mk
 include flow/masks.mk
 include flow/metalfix.mk
