@@ -395,3 +395,67 @@ qualified crossing and equivalence register by register, a spare ``inv_1``
 on its group's tie-low as the constant for ``RESET_B``, constants at the
 compare's inputs from bits 31:26, where the compare is OR-like, and the move
 of ``REVISION`` bit 0 as the integration notes describe it.
+
+Low-power respin
+----------------
+
+The plan's section on the low-power respin of release 2.0 was reviewed in one
+round against the requirements, the rest of the plan and the RTL of release
+1.3. Rows L1 to L3 are its findings. Bench runs named ``lowpower/NAME`` are
+``+test=NAME +suite=lowpower``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 36 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - L1
+     - high
+     - The self-test's registers go behind a gate that opens on a request.
+       After a core reset ``in_reset`` is 1 and falls only on a clock edge,
+       so with its clock stopped it stays 1. The fabric then drops
+       ``START`` because the core reads as in reset, the request never
+       rises, and the gate never opens. ``request_valid`` and
+       ``request_low_seen`` stick in the same way, and a gate that closes
+       when the fabric has taken ``done`` needs a new crossing.
+     - The request synchronizer and the handshake registers (``in_reset``,
+       ``request_valid``, ``request_low_seen``, ``taken``, ``done``) stay on
+       the free clock. Only the march position, the broadcast and the ports'
+       registers are gated, from the sequencer's own state, so the gate
+       closes in the cycle in which ``done`` is set.
+     - ``lowpower/reset_start``: six core resets of 2 to 40 cycles at
+       different phases of the fabric clock, each followed at once by
+       ``START`` writes, alternately with a planted fault, each march ending
+       with its own result; the runs of releases 1.1 and 1.3 unchanged
+   * - L2
+     - high
+     - 56.74 mW less the self-test's 3.2 mW, the spares' 2.1 mW and 2.0 mW of
+       crossing copies, FIFO entries and settings is 49.44 mW only if every
+       item is fully recovered and the new gates cost nothing. At 80%
+       recovery it is 50.5 mW, so the 50.0 mW goal had no margin.
+     - The budget is built from the instance power of release 1.3 by unit and
+       kind before the RTL patch, counts each gate's clock pin, and names
+       items for at least 1 mW of margin. The goal stays at 50.0 mW.
+     - the plan's budget table beside the measured table of release 2.0 by
+       unit and kind; the sign-off's ``power_mw`` against its goal
+   * - L3
+     - medium
+     - The compare registers of release 1.1 (96 of the 352) already sit
+       behind ``u_compare_gate``, so less of the 3.2 mW is left, and a new
+       gate in front of the wrapper puts two gates in series on leaves beside
+       every macro, where the east engines are near the 3.0 ns insertion
+       limit.
+     - One gate level. The compare gate's enable is a port register that is
+       gated itself and high only in a march, so the self-test's activity is
+       in it and no gate stands in series. The self-test's share is
+       recomputed from the instance power of release 1.3.
+     - the own clock check's insertion, skew and SRAM lead at the east
+       wrappers, in the first tree run and at sign-off
+
+The review did not question gating the clock-crossing copies and the FIFO
+entries, the spare flip-flops behind a disabled spare gate, or the outline,
+pins and pin order held by ``[frozen]``.
