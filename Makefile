@@ -41,6 +41,7 @@ include eco/metalfix/eco.mk
 include flow/masks.mk
 include flow/metalfix.mk
 include lowpower/eco.mk
+include flow/lowpower.mk
 
 .PHONY: ci
 ci:

@@ -1,7 +1,7 @@
 # Clock trees
 
 source flow/load.tcl
-read_db $::env(PLACE_DIR)/$::env(TOP).placed.odb
+read_db $::env(START_DB)
 read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 # Price clock wires as Metal4, in the middle of the layers that the router gives clocks, as the clock

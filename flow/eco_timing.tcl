@@ -23,7 +23,8 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_check_types -max_fanout -violators > $report.fanout
 
 # report the raster loop
-# The engines' read registers feed back into port B of their own banks within one cycle.
-group_path -name raster_loop -from [get_cells g_engine*u_engine.read_register*] \
+# The engines' read registers feed back into port B of their own banks within one cycle. Release 2.0
+# clocks them behind a gate of each bank and names them g_capture.
+group_path -name raster_loop -from [get_cells -quiet {g_engine*u_engine.read_register* g_engine*u_engine.g_capture*.data*}] \
   -to [get_pins g_engine*u_engine.u_bank*.u_macro/B_DIN*]
 report_checks -path_delay max -path_group raster_loop -group_path_count 5 -digits 3 > $report.raster_loop

@@ -106,6 +106,14 @@ foreach bterm [$block getBTerms] {
 
 # scan flops
 source flow/scan_swap.tcl
+
+# Hold the revision ties as synthesis did, or repair merges the ties of one value into one cell,
+# and a metal fix could no longer flip a bit by moving one input.
+foreach inst [$block getInsts] {
+  if {[regexp {\.u_bit\.u_tie_(hi|lo)$} [string map {\\ {}} [$inst getName]]]} {
+    $inst setDoNotTouch 1
+  }
+}
 global_connect
 
 # report and save

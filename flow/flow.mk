@@ -63,23 +63,47 @@ export ROUTE_DIODE := sg13g2_antennanp
 export ROUTE_ANTENNA_MARGIN := 30
 export ROUTE_FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
-FLOORPLAN_SETTINGS := FLOORPLAN_UTILIZATION FLOORPLAN_TOLERANCE CORE_WIDTH \
-  CORE_HEIGHT FLOORPLAN_MARGIN MACRO_HALO MACRO_CHANNEL SOUTH_STRIP ROUTING_LAYERS
-GPL_SETTINGS := GPL_DENSITY SCAN_CHAINS
-PLACE_SETTINGS := PLACE_SETUP_MARGIN PLACE_SLACK_TARGET
-GRT_SETTINGS := ROUTING_LAYERS ROUTE_CLOCK_LAYERS ROUTE_LAYER_ADJUSTMENT ROUTE_SETUP_MARGIN ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN \
-  ROUTE_HOLD_MARGIN ROUTE_DIODE ROUTE_ANTENNA_MARGIN
-ROUTE_SETTINGS := ROUTING_LAYERS ROUTE_CLOCK_LAYERS ROUTE_FILL_CELLS
-CTS_SETTINGS := CTS_CLOCK_GATE CTS_TRUNK_CELL CTS_TRUNK_SPACING CTS_TRUNK_LAYERS CTS_BUFFERS \
-  CTS_CLUSTER_SIZE CTS_MAX_SKEW CTS_SETUP_MARGIN CTS_HOLD_MARGIN CTS_SRAM_LEAD CTS_SRAM_DELAY_CELL
+# Each stage of a layout: its folder under the release's build folder, its script and the other files
+# it reads, its settings and the files it writes. A stage reruns when the hash of these, the
+# constraints and the stage before changes.
+LAYOUT_STAGES := floorplan gpl place cts grt route
 
-FLOORPLAN_INPUTS := $(NETLIST) $(FLOW_SDC) $(FUNC_SDC) $(PIN_ORDER) flow/load.tcl flow/floorplan.tcl \
-  flow/macros.tcl flow/power.tcl flow/pins.py flow/scan_swap.tcl
-GPL_INPUTS := $(FLOW_SDC) $(FUNC_SDC) flow/load.tcl flow/gpl.tcl flow/scan_stitch.tcl
-PLACE_INPUTS := $(FLOW_SDC) $(FUNC_SDC) flow/load.tcl flow/place.tcl flow/image.tcl
-CTS_INPUTS := $(FLOW_SDC) $(FUNC_SDC) flow/load.tcl flow/cts.tcl $(PNR_CTS_HOOK)
-GRT_INPUTS := $(FLOW_SDC) $(FUNC_SDC) flow/load.tcl flow/grt.tcl
-ROUTE_INPUTS := $(FLOW_SDC) $(FUNC_SDC) flow/load.tcl flow/route.tcl $(PNR_ROUTE_HOOK)
+STAGE_FOLDER_floorplan := place
+STAGE_INPUTS_floorplan := flow/floorplan.tcl $(PIN_ORDER) flow/load.tcl flow/macros.tcl flow/power.tcl flow/pins.py \
+  flow/scan_swap.tcl
+STAGE_SETTINGS_floorplan := FLOORPLAN_UTILIZATION FLOORPLAN_TOLERANCE CORE_WIDTH CORE_HEIGHT FLOORPLAN_MARGIN \
+  MACRO_HALO MACRO_CHANNEL SOUTH_STRIP ROUTING_LAYERS
+STAGE_FILES_floorplan := floorplan.odb floorplan.def
+
+STAGE_FOLDER_gpl := place
+STAGE_INPUTS_gpl := flow/gpl.tcl flow/load.tcl flow/scan_stitch.tcl
+STAGE_SETTINGS_gpl := GPL_DENSITY SCAN_CHAINS
+STAGE_FILES_gpl := gpl.odb gpl.def chains.txt
+
+STAGE_FOLDER_place := place
+STAGE_INPUTS_place := flow/place.tcl flow/load.tcl flow/image.tcl
+STAGE_SETTINGS_place := PLACE_SETUP_MARGIN PLACE_SLACK_TARGET
+STAGE_FILES_place := $(TOP).placed.odb $(TOP).placed.def $(TOP).placed.v
+STAGE_TARGETS_place := $(TOP).placed.def $(TOP).placed.png
+
+STAGE_FOLDER_cts := cts
+STAGE_INPUTS_cts := flow/cts.tcl flow/load.tcl $(PNR_CTS_HOOK)
+STAGE_SETTINGS_cts := CTS_CLOCK_GATE CTS_TRUNK_CELL CTS_TRUNK_SPACING CTS_TRUNK_LAYERS CTS_BUFFERS \
+  CTS_CLUSTER_SIZE CTS_MAX_SKEW CTS_SETUP_MARGIN CTS_HOLD_MARGIN CTS_SRAM_LEAD CTS_SRAM_DELAY_CELL
+STAGE_FILES_cts := $(TOP).cts.odb $(TOP).cts.def
+STAGE_TARGETS_cts := $(TOP).cts.def
+
+STAGE_FOLDER_grt := route
+STAGE_INPUTS_grt := flow/grt.tcl flow/load.tcl
+STAGE_SETTINGS_grt := ROUTING_LAYERS ROUTE_CLOCK_LAYERS ROUTE_LAYER_ADJUSTMENT ROUTE_SETUP_MARGIN ROUTE_SLEW_MARGIN \
+  ROUTE_CAP_MARGIN ROUTE_HOLD_MARGIN ROUTE_DIODE ROUTE_ANTENNA_MARGIN
+STAGE_FILES_grt := grt.odb grt.guide
+
+STAGE_FOLDER_route := route
+STAGE_INPUTS_route := flow/route.tcl flow/load.tcl $(PNR_ROUTE_HOOK)
+STAGE_SETTINGS_route := ROUTING_LAYERS ROUTE_CLOCK_LAYERS ROUTE_FILL_CELLS
+STAGE_FILES_route := $(TOP).odb $(TOP).def $(TOP).v
+STAGE_TARGETS_route := $(TOP).def
 
 PLACED := $(PLACE_DIR)/$(TOP).placed
 export CTS_DIR := $(BUILD)/cts
@@ -88,65 +112,96 @@ export ROUTE_DIR := $(BUILD)/route
 ROUTED := $(ROUTE_DIR)/$(TOP)
 PNR = $(or $(PNR_RUN),$(error PNR_RUN is not set: the tools' make include gives it))
 
-.PHONY: floorplan gpl place cts grt route gds clock-check gpl-check place-check FORCE
+# Stage names and paths. A release's stages are the standard ones with its extra stages, each given as
+# NAME:AFTER, after the stage AFTER. An extra stage writes NAME.odb and NAME.def unless it lists its files.
+empty :=
+space := $(empty) $(empty)
+layout_stages = $(foreach stage,$(LAYOUT_STAGES),$(stage) $(foreach extra,$(1),$(if \
+  $(filter $(stage),$(word 2,$(subst :, ,$(extra)))),$(word 1,$(subst :, ,$(extra))))))
+stage_before = $(filter-out -,$(lastword $(subst :, ,$(firstword $(subst :$(1):, ,-:$(subst $(space),:,$(strip $(2))):)))))
+stage_dir = $(1)/$(STAGE_FOLDER_$(2))
+stage_files = $(addprefix $(call stage_dir,$(1),$(2))/,$(or $(STAGE_FILES_$(2)),$(2).odb $(2).def))
+stage_db = $(firstword $(call stage_files,$(1),$(2)))
+stage_hash = $(call stage_dir,$(1),$(2))/$(2).hash
 
-floorplan: $(PLACE_DIR)/floorplan.odb
-gpl: $(PLACE_DIR)/gpl.odb
-place: $(PLACED).def $(PLACED).png
-cts: $(CLOCKED).def
-grt: $(ROUTE_DIR)/grt.odb
-route: $(ROUTED).def
-gds: $(ROUTED).gds $(ROUTED).png
+# A setting of a release: the variable with the release's prefix where it is set, else the common one.
+layout_setting = $(if $(and $(1),$(filter-out undefined,$(origin $(1)$(2)))),$($(1)$(2)),$($(2)))
 
-# Each stage reruns when the hash of its inputs, its settings and the stage before changes.
-# The hash file is rewritten only then, so its date tells make what the content says.
-$(PLACE_DIR)/floorplan.hash: $(NETLIST) FORCE
-	@mkdir -p $(@D)
-	@{ sha256sum $(FLOORPLAN_INPUTS); $(foreach v,$(FLOORPLAN_SETTINGS),echo "$(v)=$($(v))";) } > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+# The folders, netlist, constraints and the settings that the release overrides, for its stage scripts
+layout_env = export PLACE_DIR=$(1)/place CTS_DIR=$(1)/cts ROUTE_DIR=$(1)/route NETLIST=$(2) \
+  FLOW_SDC=$(call layout_setting,$(3),FLOW_SDC) FUNC_SDC=$(call layout_setting,$(3),FUNC_SDC) $(strip $(if $(3),$(foreach \
+  setting,$(sort $(foreach stage,$(call layout_stages,$(4)),$(STAGE_SETTINGS_$(stage)))),$(if \
+  $(filter-out undefined,$(origin $(3)$(setting))),$(setting)='$($(3)$(setting))'))))
 
-$(PLACE_DIR)/gpl.hash: $(PLACE_DIR)/floorplan.hash FORCE
-	@{ sha256sum $(GPL_INPUTS) $<; $(foreach v,$(GPL_SETTINGS),echo "$(v)=$($(v))";) } > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+# One stage of a release as $(call LAYOUT_STAGE,PREFIX,FOLDER,NETLIST,SETTINGS,EXTRA,STAGE,BEFORE), with
+# the arguments of LAYOUT_RULES and the stage before, empty for the floorplan. The hash file is rewritten
+# only when its content changes, so its date tells make what the content says.
+define LAYOUT_STAGE
+.PHONY: $(1)$(6)
+$(1)$(6): $(if $(STAGE_TARGETS_$(6)),$(addprefix $(call stage_dir,$(2),$(6))/,$(STAGE_TARGETS_$(6))),$(call stage_db,$(2),$(6)))
 
-$(PLACE_DIR)/place.hash: $(PLACE_DIR)/gpl.hash FORCE
-	@{ sha256sum $(PLACE_INPUTS) $<; $(foreach v,$(PLACE_SETTINGS),echo "$(v)=$($(v))";) } > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+$(call stage_hash,$(2),$(6)): $(if $(7),$(call stage_hash,$(2),$(7)),$(3)) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(if $(7),,$(3)) $(call layout_setting,$(4),FLOW_SDC) $(call layout_setting,$(4),FUNC_SDC) \
+	  $(STAGE_INPUTS_$(6)) $(if $(7),$$<); $(foreach setting,$(STAGE_SETTINGS_$(6)),echo \
+	  "$(setting)=$(call layout_setting,$(4),$(setting))";) } > $$@.new
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
 
-$(CTS_DIR)/cts.hash: $(PLACE_DIR)/place.hash FORCE
-	@mkdir -p $(@D)
-	@{ sha256sum $(CTS_INPUTS) $<; $(foreach v,$(CTS_SETTINGS),echo "$(v)=$($(v))";) } > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+$(call stage_files,$(2),$(6)) &: PNR_LOG = $(2)/logs/$$(notdir $$(basename $$@)).log
+$(call stage_files,$(2),$(6)) &: $(call stage_hash,$(2),$(6)) $(if $(7),$(call stage_db,$(2),$(7)))
+	$(call layout_env,$(2),$(3),$(4),$(5)) $(if $(7),START_DB=$(call stage_db,$(2),$(7))) \
+	  $(if $(filter $(6),$(LAYOUT_STAGES)),,STAGE_RESULT=$(basename $(call stage_db,$(2),$(6)))); \
+	  $$(PNR) $(firstword $(STAGE_INPUTS_$(6))) 2>&1 | tee $(call stage_dir,$(2),$(6))/$(6).log; exit $$$${PIPESTATUS[0]}
+endef
 
-$(ROUTE_DIR)/grt.hash: $(CTS_DIR)/cts.hash FORCE
-	@mkdir -p $(@D)
-	@{ sha256sum $(GRT_INPUTS) $<; $(foreach v,$(GRT_SETTINGS),echo "$(v)=$($(v))";) } > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+# GDS, pictures and the clock check of a release, as $(call LAYOUT_RESULTS,PREFIX,FOLDER)
+# The flow's scripts write the KLayout technology with the LEF paths and stream the DEF, in place.
+define LAYOUT_RESULTS
+.PHONY: $(1)gds $(1)clock-check
 
-$(ROUTE_DIR)/route.hash: $(ROUTE_DIR)/grt.hash FORCE
-	@{ sha256sum $(ROUTE_INPUTS) $<; $(foreach v,$(ROUTE_SETTINGS),echo "$(v)=$($(v))";) } > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+$(1)gds: $(2)/route/$(TOP).gds $(2)/route/$(TOP).png
 
-$(PLACE_DIR)/floorplan.odb $(PLACE_DIR)/floorplan.def &: $(PLACE_DIR)/floorplan.hash
-	$(PNR) flow/floorplan.tcl 2>&1 | tee $(PLACE_DIR)/floorplan.log; exit $${PIPESTATUS[0]}
+$(2)/route/gds.hash: $(2)/route/route.hash FORCE
+	@{ sha256sum scripts/gds_pins.py $$<; echo "GDS_FILES=$(STDCELL_GDS) $(SRAM_GDS)"; } > $$@.new
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
 
-$(PLACE_DIR)/gpl.odb $(PLACE_DIR)/gpl.def $(PLACE_DIR)/chains.txt &: $(PLACE_DIR)/gpl.hash $(PLACE_DIR)/floorplan.odb
-	$(PNR) flow/gpl.tcl 2>&1 | tee $(PLACE_DIR)/gpl.log; exit $${PIPESTATUS[0]}
+$(2)/route/$(TOP).gds: $(2)/route/gds.hash $(2)/route/$(TOP).def
+	$$(KLAYOUT_PYTHON) $$(FLOW_HOME)/util/generate_klayout_tech.py --template $$(PLATFORM_DIR)/sg13g2.lyt \
+	  --output $(2)/route/klayout.lyt --lef-files $$(LAYOUT_LEFS) --reference-dir $(2)/route \
+	  --map-files $$(PLATFORM_DIR)/sg13g2.map
+	GDS_ALLOW_EMPTY='$$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(TOP) -rd in_def=$(2)/route/$(TOP).def \
+	  -rd in_files="$$(STDCELL_GDS) $$(SRAM_GDS)" -rd seal_file= -rd out_file=$(2)/route/merged.gds \
+	  -rd tech_file=$(2)/route/klayout.lyt -rd layer_map= \
+	  -r $$(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(2)/route/gds.log; exit $$$${PIPESTATUS[0]}
+	$$(KLAYOUT_PYTHON) scripts/gds_pins.py $(2)/route/merged.gds $$@
 
-$(PLACED).odb $(PLACED).def $(PLACED).v &: $(PLACE_DIR)/place.hash $(PLACE_DIR)/gpl.odb
-	$(PNR) flow/place.tcl 2>&1 | tee $(PLACE_DIR)/place.log; exit $${PIPESTATUS[0]}
+# pictures of the placed and the routed design
+$(2)/place/$(TOP).placed.png: $(2)/place/$(TOP).placed.def flow/image.tcl
+	PLACE_DIR=$(2)/place QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/image.tcl 2>&1 \
+	  | tee $(2)/place/image.log; exit $$$${PIPESTATUS[0]}
 
-$(CLOCKED).odb $(CLOCKED).def &: $(CTS_DIR)/cts.hash $(PLACED).odb
-	$(PNR) flow/cts.tcl 2>&1 | tee $(CTS_DIR)/cts.log; exit $${PIPESTATUS[0]}
+$(2)/route/$(TOP).png: $(2)/route/$(TOP).def flow/route_image.tcl
+	ROUTE_DIR=$(2)/route QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/route_image.tcl 2>&1 \
+	  | tee $(2)/route/image.log; exit $$$${PIPESTATUS[0]}
 
-$(ROUTE_DIR)/grt.odb $(ROUTE_DIR)/grt.guide &: $(ROUTE_DIR)/grt.hash $(CLOCKED).odb
-	$(PNR) flow/grt.tcl 2>&1 | tee $(ROUTE_DIR)/grt.log; exit $${PIPESTATUS[0]}
+# core_clk insertion delay and skew, on the clock tree and on the routed design
+$(1)clock-check: PNR_LOG = $(2)/logs/$(1)clock-check.log
+$(1)clock-check: $(2)/cts/$(TOP).cts.def $(2)/route/$(TOP).def
+	export CHECK_DEF=$(2)/cts/$(TOP).cts.def; $$(PNR) scripts/check_clock.tcl 2>&1 \
+	  | tee $(2)/cts/check_clock.log; exit $$$${PIPESTATUS[0]}
+	export CHECK_DEF=$(2)/route/$(TOP).def; $$(PNR) scripts/check_clock.tcl 2>&1 \
+	  | tee $(2)/route/check_clock.log; exit $$$${PIPESTATUS[0]}
+endef
 
-$(ROUTED).odb $(ROUTED).def $(ROUTED).v &: $(ROUTE_DIR)/route.hash $(ROUTE_DIR)/grt.odb
-	$(PNR) flow/route.tcl 2>&1 | tee $(ROUTE_DIR)/route.log; exit $${PIPESTATUS[0]}
+# The layout of a release from synthesis to GDS, as $(call LAYOUT_RULES,PREFIX,FOLDER,NETLIST,SETTINGS,EXTRA):
+# targets named PREFIX followed by the stage (floorplan, gpl, place, cts, grt, route, gds, clock-check and
+# each extra stage), into FOLDER/place, FOLDER/cts and FOLDER/route, from NETLIST. SETTINGS is the prefix
+# of the variables by which the release overrides a setting (PREFIXGPL_DENSITY for GPL_DENSITY), and
+# EXTRA the extra stages as NAME:AFTER.
+LAYOUT_RULES = $(foreach stage,$(call layout_stages,$(5)),$(eval $(call LAYOUT_STAGE,$(1),$(2),$(3),$(4),$(5),$(stage),$(call \
+  stage_before,$(stage),$(call layout_stages,$(5))))))$(eval $(call LAYOUT_RESULTS,$(1),$(2)))
 
 # GDS merged with the cell and SRAM layouts
-# The flow's scripts write the KLayout technology with the LEF paths and stream the DEF, in place.
 STDCELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 SRAM_GDS := $(SRAM_DIR)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds $(SRAM_DIR)/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
 LAYOUT_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
@@ -155,34 +210,14 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 # The kit's SRAM layouts hold empty bit-cell placeholders of their own.
 GDS_ALLOW_EMPTY := RM_IHPSG13_[12]P_BITKIT_16x2_.*
 
-$(ROUTE_DIR)/gds.hash: $(ROUTE_DIR)/route.hash FORCE
-	@{ sha256sum scripts/gds_pins.py $<; echo "GDS_FILES=$(STDCELL_GDS) $(SRAM_GDS)"; } > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+.PHONY: FORCE
 
-$(ROUTED).gds: $(ROUTE_DIR)/gds.hash $(ROUTED).def
-	$(KLAYOUT_PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
-	  --output $(ROUTE_DIR)/klayout.lyt --lef-files $(LAYOUT_LEFS) --reference-dir $(ROUTE_DIR) \
-	  --map-files $(PLATFORM_DIR)/sg13g2.map
-	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(TOP) -rd in_def=$(ROUTED).def \
-	  -rd in_files="$(STDCELL_GDS) $(SRAM_GDS)" -rd seal_file= -rd out_file=$(ROUTE_DIR)/merged.gds \
-	  -rd tech_file=$(ROUTE_DIR)/klayout.lyt -rd layer_map= \
-	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(ROUTE_DIR)/gds.log; exit $${PIPESTATUS[0]}
-	$(KLAYOUT_PYTHON) scripts/gds_pins.py $(ROUTE_DIR)/merged.gds $@
-
-# picture of the routed design
-$(ROUTED).png: $(ROUTED).def flow/route_image.tcl
-	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/route_image.tcl 2>&1 | tee $(ROUTE_DIR)/image.log; exit $${PIPESTATUS[0]}
-
-# core_clk insertion delay and skew, on the clock tree and on the routed design
-clock-check: $(CLOCKED).def $(ROUTED).def
-	export CHECK_DEF=$(CLOCKED).def; $(PNR) scripts/check_clock.tcl 2>&1 | tee $(CTS_DIR)/check_clock.log; exit $${PIPESTATUS[0]}
-	export CHECK_DEF=$(ROUTED).def; $(PNR) scripts/check_clock.tcl 2>&1 | tee $(ROUTE_DIR)/check_clock.log; exit $${PIPESTATUS[0]}
-
-# picture of the placed design
-$(PLACED).png: $(PLACED).def flow/image.tcl
-	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/image.tcl 2>&1 | tee $(PLACE_DIR)/image.log; exit $${PIPESTATUS[0]}
+# release 1.0
+$(call LAYOUT_RULES,,$(BUILD),$(NETLIST),,)
 
 # CI: through global placement, then the constraint, macro and grid checks
+.PHONY: gpl-check place-check
+
 gpl-check: $(PLACE_DIR)/gpl.odb
 	$(PNR) flow/gpl_check.tcl 2>&1 | tee $(PLACE_DIR)/gpl_check.log; exit $${PIPESTATUS[0]}
 

@@ -1,7 +1,7 @@
 # Global placement and scan stitching
 
 source flow/load.tcl
-read_db $::env(PLACE_DIR)/floorplan.odb
+read_db $::env(START_DB)
 read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 

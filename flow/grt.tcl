@@ -1,7 +1,7 @@
 # Global route
 
 source flow/load.tcl
-read_db $::env(CTS_DIR)/$::env(TOP).cts.odb
+read_db $::env(START_DB)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl

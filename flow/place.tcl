@@ -1,7 +1,7 @@
 # Placement and timing repair
 
 source flow/load.tcl
-read_db $::env(PLACE_DIR)/gpl.odb
+read_db $::env(START_DB)
 read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 set placed $::env(PLACE_DIR)/$::env(TOP).placed

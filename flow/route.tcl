@@ -1,7 +1,7 @@
 # Detailed route and fill
 
 source flow/load.tcl
-read_db $::env(ROUTE_DIR)/grt.odb
+read_db $::env(START_DB)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
@@ -47,8 +47,9 @@ report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digit
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
 
 # report the raster loop
-# The engines' read registers feed back into port B of their own banks within one cycle.
-group_path -name raster_loop -from [get_cells g_engine*u_engine.read_register*] \
+# The engines' read registers feed back into port B of their own banks within one cycle. Release 2.0
+# clocks them behind a gate of each bank and names them g_capture.
+group_path -name raster_loop -from [get_cells -quiet {g_engine*u_engine.read_register* g_engine*u_engine.g_capture*.data*}] \
   -to [get_pins g_engine*u_engine.u_bank*.u_macro/B_DIN*]
 puts "route: raster loop, read registers to port B"
 foreach corner {slow fast} {

@@ -120,6 +120,7 @@ proc port_net {block name} {
 }
 
 # stitch and record
+set port_ties [dict create]
 set record [open $::env(PLACE_DIR)/chains.txt w]
 puts $record "# chain position instance clock, position 0 next to scan_in"
 set index 0
@@ -140,6 +141,9 @@ foreach chain $chains {
   }
   set out [$block findBTerm "scan_out\[$index\]"]
   set tie [$out getNet]
+  if {$tie ne "NULL"} {
+    dict set port_ties [$tie getName] 1
+  }
   $out disconnect
   $out connect $previous
   puts "scan: chain $index on $clock, [llength $chain] flops, ends at [[lindex $chain end] getName]"
@@ -147,12 +151,14 @@ foreach chain $chains {
 }
 close $record
 
-# drop tie cells left without loads
+# Drop the tie cells that the scan outputs left without loads. Others stay, such as a revision
+# bit's unused tie, which a metal fix may take.
 foreach inst [$block getInsts] {
   if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    if {$net ne "NULL" && [dict exists $port_ties [$net getName]] && [$net getSigType] eq "SIGNAL" \
+        && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
       odb::dbInst_destroy $inst
       odb::dbNet_destroy $net
       break

@@ -18,9 +18,13 @@ def main():
     parser.add_argument("--core-clock", default="core_clk")
     parser.add_argument("--core-chains", type=int, default=7, help="number of chains on the core clock")
     parser.add_argument("--core-lengths", type=int, nargs="+", default=[586, 587], help="lengths allowed there")
+    parser.add_argument("--balanced", action="store_true",
+                        help="allow any core lengths that differ by one at most, and any fabric length")
     parser.add_argument("--fabric-clock", default="fabric_clk")
-    parser.add_argument("--fabric-length", type=int, required=True, help="length of the chain on the fabric clock")
+    parser.add_argument("--fabric-length", type=int, help="length of the chain on the fabric clock")
     arguments = parser.parse_args()
+    if arguments.fabric_length is None and not arguments.balanced:
+        parser.error("give --fabric-length, or --balanced")
 
     netlist = read_netlist(arguments.netlist, arguments.liberty, arguments.macro_liberty)
     cells = netlist.cells
@@ -136,14 +140,20 @@ def main():
     fabric = [index for index, (_, clock) in chains.items() if clock == arguments.fabric_clock]
     if len(core) != arguments.core_chains:
         failures.append(f"{len(core)} chains on {arguments.core_clock}, not {arguments.core_chains}")
-    for index in core:
-        if len(chains[index][0]) not in arguments.core_lengths:
-            failures.append(f"chain {index} on {arguments.core_clock} is {len(chains[index][0])} long, "
-                            f"not one of {arguments.core_lengths}")
+    core_lengths = sorted({len(chains[index][0]) for index in core})
+    if arguments.balanced:
+        if core_lengths and core_lengths[-1] - core_lengths[0] > 1:
+            failures.append(f"the chains on {arguments.core_clock} are {core_lengths[0]} to {core_lengths[-1]} long, "
+                            f"more than one apart")
+    else:
+        for index in core:
+            if len(chains[index][0]) not in arguments.core_lengths:
+                failures.append(f"chain {index} on {arguments.core_clock} is {len(chains[index][0])} long, "
+                                f"not one of {arguments.core_lengths}")
     if len(fabric) != 1:
         failures.append(f"{len(fabric)} chains on {arguments.fabric_clock}, not one")
     for index in fabric:
-        if len(chains[index][0]) != arguments.fabric_length:
+        if arguments.fabric_length is not None and len(chains[index][0]) != arguments.fabric_length:
             failures.append(f"chain {index} on {arguments.fabric_clock} is {len(chains[index][0])} long, "
                             f"not {arguments.fabric_length}")
 

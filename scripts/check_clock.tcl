@@ -18,6 +18,19 @@ foreach macro $macros {
 }
 read_def $def
 
+# Open the spare clock gates in this session, which writes nothing. Their enables stand on tie-low
+# nets, which the timer propagates as a constant that stops the clock, so their flip-flops would
+# have no arrival. A metal fix opens a gate by moving its enable to a constant high.
+set opened 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match spare_* [$inst getName]] || [$inst findITerm GATE] eq "NULL"} continue
+  foreach pin {GATE SCE} {
+    [$inst findITerm $pin] disconnect
+  }
+  incr opened
+}
+puts "check_clock: $opened spare clock gates opened"
+
 # constraints with the tree built
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
@@ -85,6 +98,31 @@ foreach item [lreverse [lrange $arrivals end-4 end]] {
 puts [format "check_clock: insertion delay %.3f ns (limit %.2f), skew %.3f ns (limit %.2f)" \
   $latest $max_insertion $skew $max_skew]
 
+# every spare flip-flop counts as a sink, the gated ones too
+set spare_flops [get_cells -quiet -filter "is_sequential == 1 && ref_name =~ sg13g2_df*" spare_*]
+set spare_sinks [llength [lsearch -all -glob [lmap item $arrivals {lindex $item 0}] spare_*]]
+puts "check_clock: [llength $spare_flops] spare flip-flops, $spare_sinks of them clocked sinks"
+
+# Sinks by SRAM wrapper: the macro's clock pins and the registers inside the wrapper, such as the
+# self-test port's. The east engines' wrappers lie nearest the insertion limit.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
+  set name [string map {\\ {}} [get_full_name $macro]]
+  set wrapper [string range $name 0 [expr {[string last . $name] - 1}]]
+  set times {}
+  foreach item $arrivals {
+    if {[string first $wrapper. [string map {\\ {}} [lindex $item 0]]] == 0} {
+      lappend times [lindex $item 1]
+    }
+  }
+  set inst [$block findInst [get_full_name $macro]]
+  set x [expr {$inst eq "NULL" ? 0.0 : [lindex [$inst getLocation] 0] / double($dbu)}]
+  puts [format "check_clock: wrapper %-28s at x %6.0f um, %3d sinks from %.3f to %.3f ns, spread %.3f ns" $wrapper $x \
+    [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+    [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
+}
+
 # SRAM clock against the registers that take its read data
 # A macro clock that comes later than its read registers eats into the 1.2 ns that is left
 # after the SRAM clock-to-output, so it may only be early.
@@ -116,6 +154,10 @@ foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
 
 # verdict
 set failed 0
+if {$spare_sinks < [llength $spare_flops]} {
+  puts "check_clock: FAIL [expr {[llength $spare_flops] - $spare_sinks}] spare flip-flops have no clock arrival"
+  set failed 1
+}
 if {$late_macros} {
   puts "check_clock: FAIL $late_macros SRAMs are clocked after their read registers"
   set failed 1
