@@ -169,11 +169,8 @@ eco-scan: $(ECO_RESULT).v $(ECO_LAYOUT_DIR)/chains.txt
 	$(MAKE) --no-print-directory gate-scan GATE_NETLIST=$(ECO_RESULT).v GATE_CHAINS=$(ECO_LAYOUT_DIR)/chains.txt \
 	  GATE_DIR=$(ECO_LAYOUT_DIR)/gatesim
 
-# the README's picture of the ECO layout, 3 um a pixel
-.PHONY: eco-doc-picture
-eco-doc-picture: $(ECO_RESULT).def flow/route_image.tcl
-	ROUTE_DIR=$(ECO_LAYOUT_DIR) IMAGE_RESOLUTION=3.0 IMAGE_FILE=doc/images/routed.png QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -exit flow/route_image.tcl > $(ECO_BUILD)/doc_picture.log 2>&1
+# the picture of the ECO layout
+$(call doc_picture,eco-doc-picture,$(ECO_RESULT),$(ECO_LAYOUT_DIR),routed-1.1.png)
 
 # hand-off views of release 1.1 and their checks, by the rules of release 1.0
 $(call release_views,eco-,$(ECO_BUILD),$(ECO_RESULT),$(ECO_RESULT).odb $(ECO_RESULT).gds)

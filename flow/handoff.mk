@@ -86,8 +86,15 @@ $(eval $(call HANDOFF_RULES,handoff,$(HANDOFF_DIR),$(VIEWS_SOURCE)))
 power-sources: $(VIEWS_SOURCE).def scripts/power_sources.py
 	$(PYTHON) scripts/power_sources.py $(VIEWS_SOURCE).def signoff/$(TOP).power.toml --pitch 100
 
-# the README's picture of the routed block, 3 um a pixel
-.PHONY: doc-picture
-doc-picture: $(VIEWS_SOURCE).def flow/route_image.tcl
-	IMAGE_RESOLUTION=3.0 IMAGE_FILE=doc/images/routed.png QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -exit flow/route_image.tcl > $(BUILD)/doc_picture.log 2>&1
+# A release's picture of its routed block at 3 um a pixel, as $(call doc_picture,TARGET,LAYOUT,FOLDER,IMAGE):
+# LAYOUT.def in FOLDER drawn into doc/images/IMAGE. The README shows the latest release's as routed.png.
+define DOC_PICTURE_RULES
+.PHONY: $(1)
+$(1): $(2).def flow/route_image.tcl
+	ROUTE_DIR=$(3) IMAGE_RESOLUTION=3.0 IMAGE_FILE=doc/images/$(4) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/route_image.tcl > $(3)/doc_picture.log 2>&1
+endef
+
+doc_picture = $(eval $(call DOC_PICTURE_RULES,$(1),$(2),$(3),$(4)))
+
+$(call doc_picture,doc-picture,$(VIEWS_SOURCE),$(ROUTE_DIR),routed-1.0.png)

@@ -29,11 +29,11 @@ LOWPOWER_FUNC_SDC := $(LOWPOWER_SRC)/constraints/func.sdc
 LOWPOWER_STAGES := spares:place decap:grt
 
 STAGE_FOLDER_spares := place
-STAGE_INPUTS_spares := flow/spares.tcl flow/load.tcl flow/tapeout_sites.tcl
+STAGE_INPUTS_spares := flow/spares.tcl flow/load.tcl flow/tapeout_sites.tcl flow/spare_groups.tcl
 STAGE_SETTINGS_spares := SPARE_PITCH SPARE_REACH SPARE_CLOCK_GATE
 
 STAGE_FOLDER_decap := route
-STAGE_INPUTS_decap := flow/decap.tcl flow/load.tcl flow/tapeout_sites.tcl
+STAGE_INPUTS_decap := flow/decap.tcl flow/load.tcl flow/tapeout_sites.tcl flow/decap_sources.tcl
 STAGE_SETTINGS_decap := DECAP_NEAR ROUTE_FILL_CELLS
 
 # Each group's two flip-flops take core_clk through a gate of their own, held shut by the group's
@@ -98,3 +98,10 @@ $(eval $(call EXCEPTIONS_RULES,lowpower-exceptions-report,$(LOWPOWER_RESULT),$(L
 
 # the kit's DRC with its extra rules on the GDS, and a filled copy through the density rules
 $(call release_decks,lowpower-,lowpower,$(LOWPOWER_DIR),$(LOWPOWER_RESULT))
+
+# the README's pictures: the routed layout and the spare groups of release 2.0
+$(call doc_picture,lowpower-layout-picture,$(LOWPOWER_RESULT),$(LOWPOWER_DIR)/route,routed.png)
+
+.PHONY: lowpower-picture
+lowpower-picture: lowpower-layout-picture $(LOWPOWER_RESULT).gds scripts/spares_picture.py
+	$(KLAYOUT_PYTHON) scripts/spares_picture.py $(LOWPOWER_RESULT).gds $(LOWPOWER_RESULT).def doc/images/spares-2.0.png

@@ -130,10 +130,8 @@ $(METALFIX_RESULT).png: $(METALFIX_RESULT).def flow/route_image.tcl
 	ROUTE_DIR=$(METALFIX_LAYOUT_DIR) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/route_image.tcl 2>&1 \
 	  | tee $(METALFIX_LAYOUT_DIR)/image.log; exit $${PIPESTATUS[0]}
 
-# the README's picture: the routed layout at 3 um a pixel
-metalfix-picture: $(METALFIX_RESULT).def flow/route_image.tcl
-	ROUTE_DIR=$(METALFIX_LAYOUT_DIR) IMAGE_RESOLUTION=3.0 IMAGE_FILE=doc/images/routed.png QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -exit flow/route_image.tcl > $(METALFIX_DIR)/doc_picture.log 2>&1
+# the picture of the routed layout
+$(call doc_picture,metalfix-picture,$(METALFIX_RESULT),$(METALFIX_LAYOUT_DIR),routed-1.3.png)
 
 # core_clk insertion delay, skew and SRAM clock lead over every sink
 .PHONY: metalfix-clock-check metalfix-timing metalfix-scan

@@ -2,9 +2,9 @@
 
 source flow/load.tcl
 source flow/tapeout_sites.tcl
+source flow/spare_groups.tcl
 read_db $::env(START_DB)
 set block [ord::get_db_block]
-set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set reports $::env(PLACE_DIR)/reports
 file mkdir $reports
@@ -23,61 +23,6 @@ proc find_inst {name} {
     set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
   }
   return $inst
-}
-
-# Take the free sites nearest a point for a cell of the given width, within a distance, and return
-# the cell's origin and orientation, or nothing.
-proc take_sites {x y cell_width limit} {
-  global rows free
-  set order {}
-  set index 0
-  foreach row $rows {
-    lassign $row row_x row_y width height
-    lappend order [list [expr {abs($row_y + $height / 2 - $y)}] $index]
-    incr index
-  }
-  set best {}
-  foreach item [lsort -real -index 0 $order] {
-    lassign $item row_distance index
-    if {$row_distance > $limit || ($best ne "" && $row_distance >= [lindex $best 0])} break
-    lassign [lindex $rows $index] row_x row_y width height
-    set sites [expr {($cell_width + $width - 1) / $width}]
-    set wanted [expr {round(double($x - $row_x - $cell_width / 2) / $width)}]
-    set range_index 0
-    foreach range [lindex $free $index] {
-      lassign $range start end
-      if {$end - $start + 1 >= $sites} {
-        set first [expr {min(max($wanted, $start), $end - $sites + 1)}]
-        set distance [expr {hypot($row_x + $first * $width + $cell_width / 2 - $x, $row_y + $height / 2 - $y)}]
-        if {$distance <= $limit && ($best eq "" || $distance < [lindex $best 0])} {
-          set best [list $distance $index $range_index $first $sites]
-        }
-      }
-      incr range_index
-    }
-  }
-  if {$best eq ""} {
-    return {}
-  }
-  lassign $best distance index range_index first sites
-  lassign [lindex $free $index $range_index] start end
-  set rest {}
-  if {$first > $start} {
-    lappend rest [list $start [expr {$first - 1}]]
-  }
-  if {$first + $sites - 1 < $end} {
-    lappend rest [list [expr {$first + $sites}] $end]
-  }
-  lset free $index [lreplace [lindex $free $index] $range_index $range_index {*}$rest]
-  lassign [lindex $rows $index] row_x row_y width height count orient
-  return [list [expr {$row_x + $first * $width}] $row_y $orient]
-}
-
-proc put_cell {inst place} {
-  lassign $place x y orient
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  $inst setPlacementStatus FIRM
 }
 
 proc loaded {iterm} {
@@ -99,12 +44,13 @@ for {set bit 0} {$bit < 8} {incr bit} {
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set high_width [[$high getMaster] getWidth]
-  set place [take_sites $x $y [expr {$high_width + [[$low getMaster] getWidth]}] [expr {20 * $dbu}]]
+  set pair_width [expr {$high_width + [[$low getMaster] getWidth]}]
+  set place [take_sites $x $y $pair_width [rows_by_distance $y] [expr {20 * $dbu}]]
   if {$place eq ""} {
     error "spares: no free sites within 20 um for the ties of revision bit $bit"
   }
-  put_cell $high $place
-  put_cell $low [lreplace $place 0 0 [expr {[lindex $place 0] + $high_width}]]
+  put_cell $high $place FIRM
+  put_cell $low [lreplace $place 0 0 [expr {[lindex $place 0] + $high_width}]] FIRM
   foreach inst [list $high $low] {
     $inst setDoNotTouch 1
   }
@@ -173,20 +119,7 @@ foreach row $rows {
 foreach cell $logic {
   dict incr bins [list [expr {[lindex $cell 0] / $bin}] [expr {[lindex $cell 1] / $bin}]]
 }
-set span [expr {int(ceil($plan_reach / $bin)) + 1}]
-set reached {}
-foreach candidate $candidates {
-  lassign $candidate x y
-  set found {}
-  for {set i [expr {$x / $bin - $span}]} {$i <= $x / $bin + $span} {incr i} {
-    for {set j [expr {$y / $bin - $span}]} {$j <= $y / $bin + $span} {incr j} {
-      if {[dict exists $bins [list $i $j]] && hypot(($i + 0.5) * $bin - $x, ($j + 0.5) * $bin - $y) <= $plan_reach} {
-        lappend found [list $i $j]
-      }
-    }
-  }
-  lappend reached $found
-}
+set reached [bins_in_reach $candidates $bins $bin $plan_reach]
 
 # Leave out the empty bins that no candidate reaches, in the middle of the channels beside the
 # macros, far from any free site. A logic cell there stops the stage.
@@ -209,58 +142,13 @@ dict for {key weight} $bins {
 }
 puts "spares: [dict size $bins] bins of [expr {$bin / $dbu}] um over the rows, $beyond of them empty and beyond reach"
 
-# choose, each time, the candidate that reaches the most cells not yet reached
-set chosen {}
-while {[dict size $open]} {
-  set best -1
-  set most 0
-  for {set index 0} {$index < [llength $reached]} {incr index} {
-    set count 0
-    foreach key [lindex $reached $index] {
-      if {[dict exists $open $key]} {
-        incr count [dict get $open $key]
-      }
-    }
-    if {$count > $most} {
-      set best $index
-      set most $count
-    }
-  }
-  if {$best < 0} {
-    error "spares: [dict size $open] bins of the rows lie beyond the reach of every lattice point, such as\
-      [lmap key [lrange [dict keys $open] 0 5] {lmap i $key {expr {($i + 0.5) * $bin / $dbu}}}] um"
-  }
-  lappend chosen $best
-  foreach key [lindex $reached $best] {
-    dict unset open $key
-  }
+# choose the points that reach the most cells, and drop those that others cover
+lassign [choose_points $open $reached] chosen kept open
+if {[dict size $open]} {
+  error "spares: [dict size $open] bins of the rows lie beyond the reach of every lattice point, such as\
+    [lmap key [lrange [dict keys $open] 0 5] {lmap i $key {expr {($i + 0.5) * $bin / $dbu}}}] um"
 }
-
-# drop the chosen points whose bins others reach as well, those that reach least first
-set cover [dict create]
-foreach index $chosen {
-  foreach key [lindex $reached $index] {
-    dict incr cover $key
-  }
-}
-set points {}
-foreach item [lsort -integer -index 0 [lmap index $chosen {list [llength [lindex $reached $index]] $index}]] {
-  set index [lindex $item 1]
-  set needed 0
-  foreach key [lindex $reached $index] {
-    if {[dict get $cover $key] < 2} {
-      set needed 1
-      break
-    }
-  }
-  if {$needed} {
-    lappend points [lindex $candidates $index]
-  } else {
-    foreach key [lindex $reached $index] {
-      dict incr cover $key -1
-    }
-  }
-}
+set points [lmap index $kept {lindex $candidates $index}]
 puts "spares: [llength $points] points of [llength $candidates] on the lattice reach every row\
   ([llength $chosen] chosen)"
 
@@ -289,22 +177,9 @@ foreach point [lsort -integer -index 0 [lsort -integer -index 1 $points]] {
   set prefix spare_g[format %02d $group]
   set low [odb::dbNet_create $block ${prefix}_low]
   set gated [odb::dbNet_create $block ${prefix}_clock]
-  set members {}
-  foreach {kind master_name count} $group_cells {
-    set master [$db findMaster $master_name]
-    if {$master eq "NULL"} {
-      error "spares: no master $master_name in the kit"
-    }
-    for {set copy 0} {$copy < $count} {incr copy} {
-      set name ${prefix}_$kind[expr {$count > 1 ? "_[string index ab $copy]" : ""}]
-      set place [take_sites $x $y [$master getWidth] [expr {$pitch / 2}]]
-      if {$place eq ""} {
-        error "spares: no free site for $name within half a pitch of its point"
-      }
-      set inst [odb::dbInst_create $block $master $name]
-      put_cell $inst $place
-      lappend members $inst
-    }
+  lassign [place_group $prefix $x $y $group_cells [expr {$pitch / 2}] FIRM] members missing
+  if {[llength $missing]} {
+    error "spares: no free site for $missing within half a pitch of their point"
   }
   foreach inst $members {
     set gate [expr {[[$inst getMaster] getName] eq $::env(SPARE_CLOCK_GATE)}]
@@ -347,14 +222,7 @@ puts $report "# group centre_x_um centre_y_um cells"
 set centres {}
 foreach item $groups {
   lassign $item prefix members
-  set sum_x 0
-  set sum_y 0
-  foreach inst $members {
-    set box [$inst getBBox]
-    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  set centre [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+  set centre [group_centre $members]
   lappend centres $centre
   puts $report [format "%s %.2f %.2f %s" $prefix {*}[lmap value $centre {expr {double($value) / $dbu}}] \
     [lmap inst $members {$inst getName}]]

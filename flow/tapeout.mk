@@ -63,7 +63,7 @@ $(TAPEOUT_LAYOUT_DIR)/spares.hash: FORCE
 	@test -f $(TAPEOUT_START).odb || { echo "the start $(TAPEOUT_START).odb is missing: make eco first"; exit 1; }
 	@mkdir -p $(@D)
 	@$(STAMP) $@ -s "$(foreach v,$(ECO_SETTINGS) $(TAPEOUT_SETTINGS),$(v)=$($(v)))" flow/tapeout_spares.tcl \
-	  flow/tapeout_sites.tcl flow/eco_common.tcl $(FLOW_SDC) $(TAPEOUT_START).odb
+	  flow/tapeout_sites.tcl flow/spare_groups.tcl flow/eco_common.tcl $(FLOW_SDC) $(TAPEOUT_START).odb
 
 $(TAPEOUT_LAYOUT_DIR)/edit.hash: $(TAPEOUT_LAYOUT_DIR)/spares.hash $(TAPEOUT_LAYOUT_DIR)/diff.hash FORCE
 	@$(STAMP) $@ flow/eco_edit.tcl flow/eco_common.tcl $(FUNC_SDC) $(TAPEOUT_LAYOUT_DIR)/spares.hash \
@@ -83,7 +83,8 @@ $(TAPEOUT_LAYOUT_DIR)/route.hash: $(TAPEOUT_LAYOUT_DIR)/repair.hash FORCE
 	@$(STAMP) $@ flow/eco_route.tcl flow/eco_common.tcl $(PNR_ROUTE_HOOK) $<
 
 $(TAPEOUT_LAYOUT_DIR)/decap.hash: $(TAPEOUT_LAYOUT_DIR)/route.hash FORCE
-	@$(STAMP) $@ -s DECAP_NEAR=$(DECAP_NEAR) flow/tapeout_decap.tcl flow/tapeout_sites.tcl flow/eco_common.tcl $<
+	@$(STAMP) $@ -s DECAP_NEAR=$(DECAP_NEAR) flow/tapeout_decap.tcl flow/tapeout_sites.tcl flow/decap_sources.tcl \
+	  flow/eco_common.tcl $<
 
 $(TAPEOUT_LAYOUT_DIR)/0_spares.odb $(TAPEOUT_LAYOUT_DIR)/spares_clock.tcl &: PNR_LOG = $(TAPEOUT_LAYOUT_DIR)/logs/spares.log
 $(TAPEOUT_LAYOUT_DIR)/0_spares.odb $(TAPEOUT_LAYOUT_DIR)/spares_clock.tcl &: $(TAPEOUT_LAYOUT_DIR)/spares.hash
@@ -167,10 +168,10 @@ $(TAPEOUT_RESULT).png: $(TAPEOUT_RESULT).def flow/route_image.tcl
 $(TAPEOUT_LAYOUT_DIR)/spares.png: $(TAPEOUT_RESULT).gds $(TAPEOUT_RESULT).def scripts/spares_picture.py
 	$(KLAYOUT_PYTHON) scripts/spares_picture.py $(TAPEOUT_RESULT).gds $(TAPEOUT_RESULT).def $@
 
-# the README's pictures: the routed layout at 3 um a pixel, and the spare groups
-tapeout-picture: $(TAPEOUT_RESULT).def $(TAPEOUT_RESULT).gds flow/route_image.tcl scripts/spares_picture.py
-	ROUTE_DIR=$(TAPEOUT_LAYOUT_DIR) IMAGE_RESOLUTION=3.0 IMAGE_FILE=doc/images/routed.png QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -exit flow/route_image.tcl > $(TAPEOUT_DIR)/doc_picture.log 2>&1
+# the pictures of the routed layout and of the spare groups
+$(call doc_picture,tapeout-layout-picture,$(TAPEOUT_RESULT),$(TAPEOUT_LAYOUT_DIR),routed-1.2.png)
+
+tapeout-picture: tapeout-layout-picture $(TAPEOUT_RESULT).gds scripts/spares_picture.py
 	$(KLAYOUT_PYTHON) scripts/spares_picture.py $(TAPEOUT_RESULT).gds $(TAPEOUT_RESULT).def doc/images/spares.png
 
 # core_clk insertion delay, skew and SRAM clock lead over every sink, the spares' included

@@ -134,3 +134,65 @@ proc on_wired_sites {inst} {
   }
   return 0
 }
+
+# Rows in order of their distance from a height.
+proc rows_by_distance {y} {
+  global rows
+  set keyed {}
+  set index 0
+  foreach row $rows {
+    lassign $row row_x row_y width height
+    lappend keyed [list [expr {abs($row_y + $height / 2 - $y)}] $index]
+    incr index
+  }
+  return [lsort -real -index 0 $keyed]
+}
+
+# Take the free sites nearest a point for a cell of the given width, searching the rows in the
+# given order and within a distance, and return the cell's origin and orientation, or nothing.
+proc take_sites {x y cell_width order limit} {
+  global rows free
+  set best {}
+  foreach item $order {
+    lassign $item row_distance index
+    if {$row_distance > $limit || ($best ne "" && $row_distance >= [lindex $best 0])} break
+    lassign [lindex $rows $index] row_x row_y width height count orient
+    set sites [expr {($cell_width + $width - 1) / $width}]
+    set wanted [expr {round(double($x - $row_x - $cell_width / 2) / $width)}]
+    set range_index 0
+    foreach range [lindex $free $index] {
+      lassign $range start end
+      if {$end - $start + 1 >= $sites} {
+        set first [expr {min(max($wanted, $start), $end - $sites + 1)}]
+        set center_x [expr {$row_x + $first * $width + $cell_width / 2}]
+        set distance [expr {hypot($center_x - $x, $row_y + $height / 2 - $y)}]
+        if {$distance <= $limit && ($best eq "" || $distance < [lindex $best 0])} {
+          set best [list $distance $index $range_index $first $sites]
+        }
+      }
+      incr range_index
+    }
+  }
+  if {$best eq ""} {
+    return {}
+  }
+  lassign $best distance index range_index first sites
+  lassign [lindex $free $index $range_index] start end
+  set rest {}
+  if {$first > $start} {
+    lappend rest [list $start [expr {$first - 1}]]
+  }
+  if {$first + $sites - 1 < $end} {
+    lappend rest [list [expr {$first + $sites}] $end]
+  }
+  lset free $index [lreplace [lindex $free $index] $range_index $range_index {*}$rest]
+  lassign [lindex $rows $index] row_x row_y width height count orient
+  return [list [expr {$row_x + $first * $width}] $row_y $orient]
+}
+
+proc put_cell {inst place status} {
+  lassign $place x y orient
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus $status
+}

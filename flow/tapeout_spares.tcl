@@ -2,13 +2,13 @@
 
 source flow/eco_common.tcl
 source flow/tapeout_sites.tcl
+source flow/spare_groups.tcl
 read_db $::env(ECO_START_DB)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(ROUTE_CLOCK_LAYERS)
 set block [ord::get_db_block]
-set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 # take the fill out and open an incremental route
@@ -78,76 +78,14 @@ set bins [dict create]
 foreach cell $logic {
   dict incr bins [list [expr {[lindex $cell 0] / $bin}] [expr {[lindex $cell 1] / $bin}]]
 }
-set span [expr {int(ceil($plan_reach / $bin)) + 1}]
-set reached_bins {}
-foreach candidate $candidates {
-  lassign $candidate x y
-  set column [expr {$x / $bin}]
-  set line [expr {$y / $bin}]
-  set found {}
-  for {set i [expr {$column - $span}]} {$i <= $column + $span} {incr i} {
-    for {set j [expr {$line - $span}]} {$j <= $line + $span} {incr j} {
-      if {[dict exists $bins [list $i $j]] && hypot(($i + 0.5) * $bin - $x, ($j + 0.5) * $bin - $y) <= $plan_reach} {
-        lappend found [list $i $j]
-      }
-    }
-  }
-  lappend reached_bins $found
-}
-set open $bins
-set chosen {}
-while {[dict size $open]} {
-  set best -1
-  set most 0
-  set index 0
-  foreach found $reached_bins {
-    set count 0
-    foreach key $found {
-      if {[dict exists $open $key]} {
-        incr count [dict get $open $key]
-      }
-    }
-    if {$count > $most} {
-      set best $index
-      set most $count
-    }
-    incr index
-  }
-  if {$best < 0} {
-    error "spares: [dict size $open] bins of logic cells are beyond the reach of every lattice point"
-  }
-  lappend chosen $best
-  foreach key [lindex $reached_bins $best] {
-    dict unset open $key
-  }
-}
+set reached [bins_in_reach $candidates $bins $bin $plan_reach]
 
-# drop the points whose bins others reach as well, the least used first
-set cover_count [dict create]
-foreach index $chosen {
-  foreach key [lindex $reached_bins $index] {
-    dict incr cover_count $key
-  }
+# choose the points that reach the most cells, and drop those that others cover
+lassign [choose_points $bins $reached] chosen kept open
+if {[dict size $open]} {
+  error "spares: [dict size $open] bins of logic cells are beyond the reach of every lattice point"
 }
-set by_use [lsort -integer -index 0 [lmap index $chosen {list [llength [lindex $reached_bins $index]] $index}]]
-set points {}
-foreach item $by_use {
-  set index [lindex $item 1]
-  set needed 0
-  foreach key [lindex $reached_bins $index] {
-    if {[dict get $cover_count $key] < 2} {
-      set needed 1
-      break
-    }
-  }
-  if {$needed} {
-    lappend points [lindex $candidates $index]
-  } else {
-    foreach key [lindex $reached_bins $index] {
-      dict incr cover_count $key -1
-    }
-  }
-}
+set points [lmap index $kept {lindex $candidates $index}]
 puts "spares: [llength $points] points of [llength $candidates] on the lattice reach every logic cell\
   ([llength $chosen] chosen)"
 
@@ -165,60 +103,6 @@ set group_cells {
   tielo sg13g2_tielo 1
 }
 
-# Rows in order of their distance from a point.
-proc rows_by_distance {y} {
-  global rows
-  set keyed {}
-  set index 0
-  foreach row $rows {
-    lassign $row row_x row_y width height
-    lappend keyed [list [expr {abs($row_y + $height / 2 - $y)}] $index]
-    incr index
-  }
-  return [lsort -real -index 0 $keyed]
-}
-
-# Take the free clean sites nearest a point for a cell of the given width, or nothing.
-proc take_sites {x y cell_width order limit} {
-  global rows free
-  set best {}
-  foreach item $order {
-    lassign $item row_distance index
-    if {$row_distance > $limit || ($best ne "" && $row_distance >= [lindex $best 0])} break
-    lassign [lindex $rows $index] row_x row_y width height count orient
-    set sites [expr {($cell_width + $width - 1) / $width}]
-    set wanted [expr {round(double($x - $row_x - $cell_width / 2) / $width)}]
-    set range_index 0
-    foreach range [lindex $free $index] {
-      lassign $range start end
-      if {$end - $start + 1 >= $sites} {
-        set first [expr {min(max($wanted, $start), $end - $sites + 1)}]
-        set center_x [expr {$row_x + $first * $width + $cell_width / 2}]
-        set distance [expr {hypot($center_x - $x, $row_y + $height / 2 - $y)}]
-        if {$distance <= $limit && ($best eq "" || $distance < [lindex $best 0])} {
-          set best [list $distance $index $range_index $first $sites]
-        }
-      }
-      incr range_index
-    }
-  }
-  if {$best eq ""} {
-    return {}
-  }
-  lassign $best distance index range_index first sites
-  lassign [lindex $free $index $range_index] start end
-  set rest {}
-  if {$first > $start} {
-    lappend rest [list $start [expr {$first - 1}]]
-  }
-  if {$first + $sites - 1 < $end} {
-    lappend rest [list [expr {$first + $sites}] $end]
-  }
-  lset free $index [lreplace [lindex $free $index] $range_index $range_index {*}$rest]
-  lassign [lindex $rows $index] row_x row_y width height count orient
-  return [list [expr {$row_x + $first * $width}] $row_y $orient]
-}
-
 # create the groups on the clean sites nearest their points
 set spares [dict create]
 set groups {}
@@ -228,28 +112,13 @@ foreach point [lsort -integer -index 0 [lsort -integer -index 1 $points]] {
   lassign $point x y
   set prefix spare_g[format %02d $group]
   set low [odb::dbNet_create $block ${prefix}_low]
-  set order [rows_by_distance $y]
-  set members {}
-  foreach {kind master_name count} $group_cells {
-    set master [$db findMaster $master_name]
-    if {$master eq "NULL"} {
-      error "spares: no master $master_name in the kit"
-    }
-    for {set copy 0} {$copy < $count} {incr copy} {
-      set name ${prefix}_$kind[expr {$count > 1 ? "_[string index ab $copy]" : ""}]
-      set place [take_sites $x $y [$master getWidth] $order [expr {$pitch / 2}]]
-      if {$place eq ""} {
-        puts "spares: no clean site for $name within half a pitch of its point"
-        incr unplaced
-        continue
-      }
-      set inst [odb::dbInst_create $block $master $name]
-      $inst setOrient [lindex $place 2]
-      $inst setLocation [lindex $place 0] [lindex $place 1]
-      $inst setPlacementStatus PLACED
-      dict set spares $name $inst
-      lappend members $inst
-    }
+  lassign [place_group $prefix $x $y $group_cells [expr {$pitch / 2}] PLACED] members missing
+  foreach name $missing {
+    puts "spares: no clean site for $name within half a pitch of its point"
+    incr unplaced
+  }
+  foreach inst $members {
+    dict set spares [$inst getName] $inst
   }
 
   # tie every input to the group's low net
@@ -320,15 +189,7 @@ proc nearest_group {x y} {
 foreach item $groups {
   lassign $item prefix members
   if {![llength $members]} continue
-  set sum_x 0
-  set sum_y 0
-  foreach inst $members {
-    set box [$inst getBBox]
-    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  set x [expr {$sum_x / [llength $members]}]
-  set y [expr {$sum_y / [llength $members]}]
+  lassign [group_centre $members] x y
   nearest_group $x $y
   puts $report [format "%s %.2f %.2f %s" $prefix [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
     [lmap inst $members {$inst getName}]]
