@@ -31,6 +31,7 @@ export SCAN_CHAINS := 8
 # placement
 export PLACE_SETUP_MARGIN := 0.05
 export PLACE_SLACK_TARGET := -0.43
+export PLACE_KEEP_PORT_NETS := 0
 
 # clock trees
 export CTS_CLOCK_GATE := sg13g2_slgcp_1
@@ -82,7 +83,7 @@ STAGE_FILES_gpl := gpl.odb gpl.def chains.txt
 
 STAGE_FOLDER_place := place
 STAGE_INPUTS_place := flow/place.tcl flow/load.tcl flow/image.tcl
-STAGE_SETTINGS_place := PLACE_SETUP_MARGIN PLACE_SLACK_TARGET
+STAGE_SETTINGS_place := PLACE_SETUP_MARGIN PLACE_SLACK_TARGET PLACE_KEEP_PORT_NETS
 STAGE_FILES_place := $(TOP).placed.odb $(TOP).placed.def $(TOP).placed.v
 STAGE_TARGETS_place := $(TOP).placed.def $(TOP).placed.png
 

@@ -40,6 +40,10 @@ STAGE_SETTINGS_decap := DECAP_NEAR ROUTE_FILL_CELLS
 # tie-low, so that the tree builder balances them as sinks while they stand still.
 export SPARE_CLOCK_GATE := sg13g2_slgcp_1
 
+# The tree's repair took the buffer off core_rst_n and hung the reset's test-mode multiplexer on the
+# port (run lowpower-02), so release 2.0 holds the port nets after placement.
+LOWPOWER_PLACE_KEEP_PORT_NETS := 1
+
 $(call LAYOUT_RULES,lowpower-,$(LOWPOWER_DIR),$(LOWPOWER_NETLIST),LOWPOWER_,$(LOWPOWER_STAGES))
 
 .PHONY: lowpower-layout

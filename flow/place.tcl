@@ -34,6 +34,12 @@ optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 
+# Keep each port on the buffer that it drives. Repair after the tree can otherwise take the buffer
+# out and hang logic on the port itself.
+if {$::env(PLACE_KEEP_PORT_NETS)} {
+  set_dont_touch [get_nets -of_objects [concat [all_inputs -no_clocks] [all_outputs]]]
+}
+
 # reports
 set reports $::env(PLACE_DIR)/reports
 file mkdir $reports
