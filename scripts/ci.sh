@@ -10,6 +10,7 @@ config=signoff/siarnaq_adr.toml
 selftest=signoff/siarnaq_adr_selftest.toml
 tapeout=signoff/siarnaq_adr_tapeout.toml
 metalfix=signoff/siarnaq_adr_metalfix.toml
+lowpower=signoff/siarnaq_adr_lowpower.toml
 placed=build/place/siarnaq_adr.placed
 
 # release 1.0, the frozen design
@@ -41,14 +42,22 @@ step tapeout-macros python3 scripts/check_macros.py build/tapeout/synth/siarnaq_
 step tapeout-equivalence make tapeout-equiv TAPEOUT_EQUIV_NETLIST=build/tapeout/synth/siarnaq_adr.v
 step tapeout-early signoff run $tapeout --early build/tapeout/synth/siarnaq_adr.v --out build/signoff/ci-tapeout-early
 
-# release 1.3, the metal-only change's patches on top of release 1.2's
+# Release 1.3, the metal-only change's patches on top of release 1.2's. Release 2.0 regenerates every
+# vector and repeats its runs, so its vectors, function and four-state checks run in make signoff.
 step metalfix-sources make metalfix-src
-step metalfix-vectors make metalfix-cases-check
-step metalfix-function signoff run $metalfix --only lock,design,bench,coverage,mutants --out build/signoff/ci-metalfix
-step metalfix-four-state make metalfix-bench-four-state
 step metalfix-synthesis make metalfix-synth
 step metalfix-macros python3 scripts/check_macros.py build/metalfix/synth/siarnaq_adr.v
 step metalfix-equivalence make metalfix-equiv METALFIX_EQUIV_NETLIST=build/metalfix/synth/siarnaq_adr.v
 step metalfix-early signoff run $metalfix --early build/metalfix/synth/siarnaq_adr.v --out build/signoff/ci-metalfix-early
+
+# release 2.0, the power patches on top of release 1.3's
+step lowpower-sources make lowpower-src
+step lowpower-vectors make lowpower-cases-check
+step lowpower-function signoff run $lowpower --only lock,design,bench,coverage,mutants --out build/signoff/ci-lowpower
+step lowpower-four-state make lowpower-bench-four-state
+step lowpower-synthesis make lowpower-synth
+step lowpower-macros python3 scripts/check_macros.py build/lowpower/synth/siarnaq_adr.v
+step lowpower-equivalence make lowpower-equiv LOWPOWER_EQUIV_NETLIST=build/lowpower/synth/siarnaq_adr.v
+step lowpower-early signoff run $lowpower --early build/lowpower/synth/siarnaq_adr.v --out build/signoff/ci-lowpower-early
 
 finish

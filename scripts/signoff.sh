@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Full build and sign-off of the four releases
+# Full build and sign-off of the five releases
 
 set -u
 cd "$(dirname "$0")/.."
@@ -10,6 +10,7 @@ routed=build/route/siarnaq_adr
 eco=build/eco/layout/siarnaq_adr
 tapeout=build/tapeout/layout/siarnaq_adr
 metalfix=build/metalfix/layout/siarnaq_adr
+lowpower=build/lowpower/route/siarnaq_adr
 
 # release 1.0, rebuilt from the frozen files
 step layout make gds handoff
@@ -89,5 +90,33 @@ step metalfix-revision make metalfix-revision-check
 step metalfix-bench make metalfix-bench
 step metalfix-two-engines make metalfix-bench-engines2
 step metalfix-coverage make metalfix-coverage
+
+# release 2.0, the low-power respin laid out again from synthesis; the 1.3 runs that CI leaves to
+# the later release run here
+step metalfix-vectors make metalfix-cases-check
+step metalfix-function signoff run signoff/siarnaq_adr_metalfix.toml --only lock,design,bench,coverage,mutants --out build/signoff/metalfix-function
+step metalfix-four-state make metalfix-bench-four-state
+step lowpower-layout make lowpower-layout lowpower-handoff
+step lowpower-outline make lowpower-outline-check
+step lowpower-sign-off signoff run signoff/siarnaq_adr_lowpower.toml ${SIGNOFF_ARGS:-}
+step lowpower-power python3 scripts/power_units.py build/signoff/siarnaq_adr-lowpower/power/instances.tsv $lowpower.v
+step lowpower-equivalence make lowpower-equiv
+step lowpower-scan-shift make lowpower-scan
+step lowpower-reset-known make gate-reset GATE_NETLIST=$lowpower.v GATE_DIR=build/lowpower/gatesim
+step lowpower-clock make lowpower-clock-check
+step lowpower-utilization make lowpower-floorplan-check
+step lowpower-macros python3 scripts/check_macros.py $lowpower.v
+step lowpower-timing make lowpower-timing
+step lowpower-raster-loop python3 scripts/check_raster_loop.py build/lowpower/route/reports/timing_func.rpt.raster_loop
+step lowpower-exceptions make lowpower-exceptions-report
+step lowpower-models make lowpower-models-check
+step lowpower-abstract make lowpower-abstract-check
+step lowpower-units python3 scripts/count_units.py build/lowpower/synth/units.rpt $lowpower.def
+step lowpower-spares make lowpower-spares-check
+step lowpower-chains make lowpower-chains-check
+step lowpower-revision make lowpower-revision-check
+step lowpower-bench make lowpower-bench
+step lowpower-two-engines make lowpower-bench-engines2
+step lowpower-coverage make lowpower-coverage
 
 finish
