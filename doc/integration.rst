@@ -671,3 +671,72 @@ mask the ten ``march_fail`` cells, which no longer reset, or you make the
 patterns again from the release 1.3 netlist (see Test above). Scan shift is
 unchanged: the eight chains are those that release 1.2 cut, seven core
 chains of 586 or 587 registers and the fabric chain of 277.
+
+Low-power respin
+----------------
+
+Release 2.0 is a new layout of the block from the sources of release 1.3
+with 71 more clock gates. Nothing changes at the pins: the outline, the
+ports, the pin shapes and the pin order are those of release 1.3
+(``make lowpower-outline-check`` compares them with the rebuilt release 1.3
+DEF), and every bench run gives the same outputs in the same cycles. Your
+top takes the block's views of release 2.0 in the place of those of 1.3
+without other change. Every mask is new, so a pattern or a metal-only
+change made for an earlier release does not apply to it.
+
+Power and supply
+~~~~~~~~~~~~~~~~
+
+At the workload's activity (the bench run ``workload`` at 115 MHz, the
+typical corner, ``func``) release 2.0 takes 42.6 mW against 56.7 mW for
+release 1.3, which is 35.5 mA from the 1.2 V supply on average. The ten
+SRAMs take 29.9 mW as before and the clock trees 5.9 mW against 11.1 mW.
+The supply straps and the feed that the block needs are unchanged (see
+Power above), and the static drop is 0.36 mV (0.03%).
+
+Revision
+~~~~~~~~
+
+``REVISION`` (0x050) reads 0x20. The eight tie pairs are placed as in release
+1.2, each pair side by side next to the read logic, so a later metal-only
+change can move a bit in the same way.
+
+Clock gates and scan
+~~~~~~~~~~~~~~~~~~~~
+
+The block has 102 clock gates, each a ``sg13g2_slgcp_1`` with its test
+enable on ``scan_en``. With ``scan_en`` high every gate is open, so every
+register shifts, and in the capture cycle each gate passes the edge only
+if its enable, a register of the block, is set. An ATPG tool that models the
+gate cell captures through it correctly, and the patterns must be made from
+the release 2.0 netlist, since the chains are stitched anew: seven
+``core_clk`` chains of 586 or 587 registers and the ``fabric_clk`` chain of
+277, in the order that ``build/lowpower/place/chains.txt`` gives from each
+``scan_in``.
+
+The ten ``march_fail`` flags still have no reset, in test mode as well,
+and in release 2.0 they stand behind their port's clock gate, which is open
+in shift and closed in capture unless the pattern starts a march. A
+reset-capture or power-up pattern must mask these ten cells, as for release
+1.3.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 2.0 has 85 spare groups, ``spare_g00`` to ``spare_g84``, placed after
+global placement so that every row has a group within 150 um. Each group
+holds the 14 cells of release 1.2 and a spare clock gate
+(``spare_gNN_slgcp_1``), whose ``CLK`` is on
+``core_clk`` and whose ``GATE`` and ``SCE`` are on the group's tie-low. The
+gate clocks the group's two flip-flops, so the tree times them but their
+clock stands still. For a metal-only fix that takes a spare flip-flop:
+
+#. Move the gate's ``GATE`` pin from the tie-low to a constant high: a spare
+   ``inv_1`` of the group whose input stays on the tie-low.
+#. Wire the flip-flop's ``D`` and ``RESET_B`` as the fix needs. Its clock is
+   then the ``core_clk`` leaf that the tree built for the gate.
+#. Leave ``SCE`` on the tie-low, unless the flip-flop must shift, which a
+   metal-only fix cannot give it.
+
+``build/lowpower/place/reports/spares.txt`` lists every group with its
+centre and cells.

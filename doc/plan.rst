@@ -1490,3 +1490,307 @@ the RTL and 1.2 mW from the spares, 50.7 mW, which misses the goal. The
 first layout of the patched RTL therefore decides the budget: its sign-off
 power by unit and kind stands beside this table, and any item that falls
 short of its estimate is named there.
+
+Power of release 2.0
+~~~~~~~~~~~~~~~~~~~~
+
+The same script on the sign-off of run ``lowpower-03`` gives 42.590 mW, in
+mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Clock buffers
+     - Clock gates
+     - Macros
+     - Logic
+     - Total
+   * - ``u_pyramid``
+     - 1.024
+     - 0.959
+     - 0.147
+     - 4.575
+     - 0.245
+     - 6.949
+   * - ``g_engine[0..3]``
+     - 1.896
+     - 2.113
+     - 0.065
+     - 25.320
+     - 0.146
+     - 29.540
+   * - ``u_mapper``
+     - 0.296
+     - 0.325
+     - 0.015
+     - 0
+     - 0.044
+     - 0.680
+   * - ``u_cdc``
+     - 0.294
+     - 0.270
+     - 0.009
+     - 0
+     - 0.001
+     - 0.573
+   * - self-test
+     - 0.049
+     - 0.219
+     - 0.036
+     - 0
+     - 0.001
+     - 0.305
+   * - ``u_readout``
+     - 0.338
+     - 0.401
+     - 0.022
+     - 0
+     - 0.027
+     - 0.787
+   * - spares
+     - 0
+     - 0.524
+     - 0.144
+     - 0
+     - 0
+     - 0.669
+   * - ``u_record``
+     - 0.311
+     - 0.302
+     - 0.007
+     - 0
+     - 0.011
+     - 0.632
+   * - ``u_ingest``
+     - 0.870
+     - 0.284
+     - 0
+     - 0
+     - 0.162
+     - 1.317
+   * - ``u_regs``, reset, top-level logic
+     - 0.256
+     - 0.173
+     - 0.002
+     - 0
+     - 0.708
+     - 1.138
+   * - Total
+     - 5.333
+     - 5.569
+     - 0.447
+     - 29.894
+     - 1.346
+     - 42.590
+
+Against the budget, the saving is 14.15 mW where 10.06 mW was expected, and
+every item saved more than its estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Expected saving, mW
+     - Measured, mW
+   * - Mapper
+     - 2.42
+     - 3.19
+   * - Crossing
+     - 1.68
+     - 2.24
+   * - Self-test
+     - 1.13
+     - 2.08
+   * - Pyramid
+     - 0.93
+     - 1.57
+   * - Readout
+     - 1.13
+     - 1.45
+   * - Spares, 85 gates in the place of 61
+     - 1.20
+     - 1.40
+   * - Engines
+     - 1.06
+     - 1.22
+   * - Record
+     - 0.79
+     - 0.92
+   * - Ingest, registers slave, top-level logic
+     - 0
+     - 0.08
+
+A register behind a closed gate loses nearly all of its power, not the 70%
+that the estimate took, and the clock buffers fell from 11.05 to 5.57 mW
+because the leaves behind the gates stand still. The new gates' own power is
+0.45 mW with the spares' 85, against 0.10 mW for the 31 gates of release 1.3.
+The margin under the goal is 7.4 mW.
+
+Clock gates
+~~~~~~~~~~~
+
+``lowpower/rtl.patch`` adds 71 gates, so the block has 102. Each is an
+``adr_clock_gate`` (``sg13g2_slgcp_1``) driven straight from ``core_clk``
+or ``fabric_clk``, with its test enable on ``scan_en``, so no gate stands
+behind another and every register shifts in ``shift``. Each enable is a
+register or a short cone of registers of the same clock. Where a gate of
+release 1.3 already covered the registers, the new enable includes it, so
+every register loads in the cycles in which it loaded in release 1.3. The
+open share is that of the workload run's 15,950 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Enable
+     - Registers
+     - Open, 1.3 to 2.0
+   * - ``u_selftest.u_march_gate``
+     - ``state != IDLE``
+     - 31
+     - 100% to 0%
+   * - ``u_pyramid.u_mem{0,1}.u_selftest.u_port_gate`` and
+       ``g_engine[*].u_engine.u_bank{0,1}.u_selftest.u_port_gate``
+     - the broadcast and the port's own operation registers
+     - 20 or 19 each
+     - 100% to 0%
+   * - ``u_cdc.u_snapshot_gate``
+     - ``snapshot_load``
+     - 97
+     - 100% to 9.2%
+   * - ``u_cdc.u_candidate_gate``
+     - ``start_copy``
+     - 96
+     - 100% to 0.02%
+   * - ``u_cdc.u_staged_gate``
+     - ``commit``
+     - 104
+     - 100% to 0.02%
+   * - ``u_cdc.u_fabric_snapshot_gate`` (``fabric_clk``)
+     - ``snapshot_copy``
+     - 97
+     - 100% to 10.6%
+   * - ``u_readout.g_entry[0..7].u_entry_gate``
+     - a write of the FIFO into that entry
+     - 65 each
+     - 38.6% to 4.8%
+   * - ``u_mapper.u_level_gate``, ``u_tile_gate``, ``u_bounds_gate``
+     - a render's start, set-up steps 1 and 2
+     - 114, 76, 96
+     - 100% to 0.04%
+   * - ``u_mapper.u_column_gate``
+     - set-up steps 2 and 3, the first column state, a push
+     - 125
+     - 100% to 5.7%
+   * - ``u_mapper.u_walk_gate``
+     - the column and read states
+     - 130
+     - 100% to 18.6%
+   * - ``u_mapper.u_span_gate``, ``u_measure_gate``
+     - the span state and merge, the step measurement
+     - 16, 16
+     - 100% to 7.3% and 13.1%
+   * - ``u_record.u_settings_gate``
+     - ``enter_armed``
+     - 100
+     - 100% to 0.05%
+   * - ``u_record.u_count_gate``
+     - the mapper's done, the readout's entry, a trigger seen
+     - 56
+     - 100% to 0.07%
+   * - ``u_record.u_noted_gate``
+     - a render's start or a raster write
+     - 16
+     - 100% to 45.9%
+   * - ``u_pyramid.g_level[0..4]`` slot and written-word gates (20)
+     - the level's output in that slot, a written word
+     - 14 to 18 each
+     - the level's gate to a quarter of it or less
+   * - ``u_pyramid.g_level[1..3]`` pair gates (12)
+     - an input with and without a held half
+     - 16 each
+     - 99%, 74% and 40% to about half of that
+   * - ``g_engine[*].u_engine.u_queue_gate``
+     - a span or the issue of the last word
+     - 36 each
+     - 57% to 1.3%
+   * - ``g_engine[*].u_engine.g_capture[0,1].u_capture_gate``
+     - a render or readout access to that bank
+     - 32 each
+     - 57% to 31%
+
+After the patch 318 registers run on a free clock: the ingest, whose
+registers load in every cycle, the record's beat count and render timer, the
+AHB read data, the synchronizers and the self-test's handshake. The engines'
+capture registers now load only after a read of their bank, so after a core
+reset or a march they hold 0 where release 1.3 took the stale ``DOUT``.
+Nothing reads them before a new read, so every port is cycle-exact, but a
+register-by-register comparison with release 1.3 differs there.
+
+Self-test
+~~~~~~~~~
+
+The request synchronizer and the handshake registers (``in_reset``,
+``request_valid``, ``request_low_seen``, ``taken``, ``done``, the state and
+the hold) stay on the free clock, so that after a core reset ``in_reset``
+falls and a request is seen with every self-test gate closed (review L1).
+The march position and the broadcast sit behind ``u_march_gate``, open while
+the sequencer is not idle, so it closes in the cycle in which ``done`` is
+set, with no new crossing. Each port's gate opens from the broadcast beside
+its macro, which is the sequencer's state delayed, and every register of the
+port follows the broadcast within three cycles. The compare registers keep
+``u_compare_gate`` as their one gate level (review L3). Its enable,
+``read_taken``, is a gated port register that is high only in a march, so
+the self-test's activity is in it already. The ten ``march_fail`` flags hold
+their value behind a closed gate and stay without reset.
+
+Spare groups
+~~~~~~~~~~~~
+
+Each spare group holds the cells of release 1.2 and an ``sg13g2_slgcp_1``
+whose ``CLK`` is on ``core_clk`` and whose ``GATE`` and ``SCE`` are on the
+group's tie-low. It clocks the group's two flip-flops, so the tree builder
+times and balances them as sinks while their clock stands still. A
+metal-only fix takes a spare flip-flop by moving its gate's ``GATE`` to a
+constant high, a spare inverter on the tie-low. The groups are chosen to
+reach every row within 150 um, not only the placed logic, because the tree
+and repair later add cells wherever there is room. That takes 85 groups.
+
+Layout flow
+~~~~~~~~~~~
+
+Release 2.0 runs the stages of release 1.0 through one make template
+(``LAYOUT_RULES`` in ``flow/flow.mk``) with the settings of release 1.0,
+into ``build/lowpower``. Release 1.0 goes through the same template, and its
+rebuild is byte-identical. Two stages are added, each saving its database:
+
+#. Spares (``flow/spares.tcl``), after placement and before the tree. The
+   revision ties of each bit are placed side by side next to the read logic,
+   and the spare groups with their gates go on free sites. The floorplan
+   marks the ties ``dont_touch``, so that repair cannot merge them.
+#. Decap (``flow/decap.tcl``), after global routing and before the router
+   draws any wire. Decap goes on free sites within 20 um of a macro supply
+   pin or a clock cell, and plain fill everywhere else.
+
+Release 2.0 also holds the nets of its ports after placement, so that the
+repair after the tree cannot take a port's buffer out and hang logic on the
+port.
+
+The chains are stitched to equal length at once after global placement,
+seven core chains of 586 or 587 flip-flops and the fabric chain of 277, and
+none ends on a synchronizer's first stage. The floorplan, the pins and the
+pin order are those of release 1.3, and the macros keep their places.
+
+Sign-off
+~~~~~~~~
+
+``signoff/siarnaq_adr_lowpower.toml`` (``siarnaq_adr-lowpower``) includes
+the same locked limits. Its ``[frozen]`` table starts from the release 1.3
+DEF that make rebuilds and keeps ports, pins, pin order and outline. The
+goals are ``power_mw`` at most 50.0 and ``bench_selftest_cycles`` at most
+10,500, and the clock, sequential, macro and combinational power are
+recorded. The sign-off's twelve runs take ``lowpower/registers`` in the
+place of ``metalfix/registers``. A fault puts the self-test's handshake
+behind a gate that opens on a request (review L1), and the bench must fail.

@@ -125,6 +125,37 @@ run is in the file named in the first column.
      - 0
      - 0
      - 3.942, 52.9%
+   * - ``lowpower-01.rst``
+     - ee3895a
+     - release 2.0 from synthesis: spares with their gates, decap before
+       routing, GDS, SIGNOFF PASS of ``siarnaq_adr-lowpower`` at 42.85 mW,
+       but five branches unreachable behind the gates
+     - +0.869
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 3.942, 52.8%
+   * - ``lowpower-02.rst``
+     - c77a99f
+     - release 2.0 with the dead load conditions taken out, GDS, sign-off
+       FAIL on one port without its buffer
+     - +0.714
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 3.942, 52.7%
+   * - ``lowpower-03.rst``
+     - 985432c
+     - release 2.0 with the port nets held after placement, GDS, SIGNOFF
+       PASS at 42.59 mW, own checks PASS
+     - +0.814
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 3.942, 52.7%
 
 The bench record ``metalfix-repro`` gives the runs that reproduced both
 defects of release 1.2. The hand-off records ``abstract-02`` and ``models-02``

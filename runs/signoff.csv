@@ -16,6 +16,24 @@ siarnaq_adr,setup_slack_ns,1.09023
 siarnaq_adr,synth_cells,20057
 siarnaq_adr,timed_endpoints,29554
 siarnaq_adr,wire_length_um,1.66937e+06
+siarnaq_adr-lowpower,bench_dropped_beats,0
+siarnaq_adr-lowpower,bench_ingest_msps,920
+siarnaq_adr-lowpower,bench_selftest_cycles,10256
+siarnaq_adr-lowpower,bench_step_cycles,9
+siarnaq_adr-lowpower,bench_tile_cycles,1055
+siarnaq_adr-lowpower,cell_area_um2,524766
+siarnaq_adr-lowpower,core_area_um2,3.85387e+06
+siarnaq_adr-lowpower,die_area_um2,3.94191e+06
+siarnaq_adr-lowpower,excepted_endpoints,13416
+siarnaq_adr-lowpower,exceptions,15
+siarnaq_adr-lowpower,hold_slack_ns,0.078268
+siarnaq_adr-lowpower,max_delays_ns,8.695
+siarnaq_adr-lowpower,period_ns,8.695
+siarnaq_adr-lowpower,power_mw,42.5906
+siarnaq_adr-lowpower,setup_slack_ns,0.814143
+siarnaq_adr-lowpower,synth_cells,17883
+siarnaq_adr-lowpower,timed_endpoints,33319
+siarnaq_adr-lowpower,wire_length_um,1.83006e+06
 siarnaq_adr-metalfix,bench_dropped_beats,0
 siarnaq_adr-metalfix,bench_ingest_msps,920
 siarnaq_adr-metalfix,bench_selftest_cycles,10256
