@@ -57,9 +57,26 @@ tree the insertion delay over every sink is 2.345 ns and the skew 0.399 ns.
 The east engines' wrappers, routed, lie from 1.759 to 2.079 ns, and the
 least SRAM clock lead is +0.088 ns, at ``g_engine[3].u_engine.u_bank1``.
 
+Decks on the GDS
+----------------
+
+The kit's DRC deck with its extra rules ran once on this GDS (``make
+lowpower-drc``, ``signoff/siarnaq_adr_lowpower_drc.toml``), and the deck
+with its density rules on a copy filled by ``scripts/fill_gds.py`` (``make
+lowpower-fill-check``), after the release commit::
+
+    lowpower-drc   PASS  drc  3 of 3 items passed, 2943 s
+                   deck: ran 862 KLayout rules, 0 markers
+    lowpower-fill  PASS  drc  3 of 3 items passed, 1606 s
+                   deck: ran 590 KLayout rules, density, 0 markers
+
+The decap that went in before routing broke no rule. The fill added fill
+shapes in the free area of every layer (Activ 6.7%, GatPoly 4.0%, Metal1
+15.2% to Metal5 30.0%, TopMetal1 12.5%, TopMetal2 45.3% of the die in
+fill).
+
 Not done
 --------
 
 - The three mutants of ``lowpower-01`` survive (the README, section Open).
-- The kit's DRC with its extra rules and the density rules on a filled copy
-  had not run on this GDS when this record was written.
+
