@@ -41,7 +41,10 @@ include eco/metalfix/eco.mk
 include flow/masks.mk
 include flow/metalfix.mk
 include lowpower/eco.mk
+include flow/respin.mk
 include flow/lowpower.mk
+include fast/eco.mk
+include flow/fast.mk
 
 .PHONY: ci
 ci:

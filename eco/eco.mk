@@ -1,27 +1,37 @@
 # Release 1.1 sources: the release 1.0 files with the patches of eco/ applied to a copy
 
 ECO_DIR := build/eco
-ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(wildcard eco/rtl.patch eco/tb.patch)
 ECO_BASE := $(shell find rtl tb model constraints -type f | sort)
 
-.PHONY: eco-src
+# Sources of a release: the release 1.0 files with the patches of every release up to it applied to a
+# copy, as $(call RELEASE_SOURCES,PREFIX,NAME), with PREFIXDIR its build folder and PREFIXPATCHES its
+# patches in order. It sets PREFIXSRC, the copy, and the target NAME-src.
+define RELEASE_SOURCES_RULES
+$(1)SRC := $$($(1)DIR)/src
 
-eco-src: $(ECO_SRC)/applied
+.PHONY: $(2)-src
 
-$(ECO_DIR)/src.hash: FORCE
-	@$(STAMP) $@ $(ECO_PATCHES) $(ECO_BASE)
+$(2)-src: $$($(1)SRC)/applied
+
+$$($(1)DIR)/src.hash: FORCE
+	@$$(STAMP) $$@ $$($(1)PATCHES) $$(ECO_BASE)
 
 # copy the frozen files and apply each patch in order
-$(ECO_SRC)/applied: $(ECO_DIR)/src.hash
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb model constraints $(ECO_SRC)/
-	@for patch in $(ECO_PATCHES); do \
-	  echo "applying $$patch"; \
-	  patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; \
+$$($(1)SRC)/applied: $$($(1)DIR)/src.hash
+	rm -rf $$($(1)SRC)
+	mkdir -p $$($(1)SRC)
+	cp -r rtl tb model constraints $$($(1)SRC)/
+	@for patch in $$($(1)PATCHES); do \
+	  echo "applying $$$$patch"; \
+	  patch -s -p1 -d $$($(1)SRC) < $$$$patch || exit 1; \
 	done
-	touch $@
+	touch $$@
+endef
+
+RELEASE_SOURCES = $(eval $(call RELEASE_SOURCES_RULES,$(1),$(2)))
+
+$(call RELEASE_SOURCES,ECO_,eco)
 
 # Release 1.1 bench: the patched RTL and bench, with the bench's own SRAM models, which take the
 # faults that the self-test's runs plant. The self-test's vectors lie one folder down.

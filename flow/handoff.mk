@@ -20,8 +20,9 @@ MODEL_SRAM_CORNER_fast := fast_1p32V_m55C
 model_files = $(foreach corner,$(MODEL_CORNERS),$(1)/$(TOP)_$(corner).lib $(1)/$(TOP)_shift_$(corner).lib)
 MODEL_FILES := $(call model_files,$(HANDOFF_DIR))
 
-# Views of one layout as $(call HANDOFF_RULES,TARGET,FOLDER,LAYOUT,FIRST), with LAYOUT the routed
-# database without its suffix and FIRST the prerequisites to make before the views.
+# Views of one layout as $(call HANDOFF_RULES,TARGET,FOLDER,LAYOUT,FIRST,CONSTRAINTS), with LAYOUT the
+# routed database without its suffix, FIRST the prerequisites to make before the views and CONSTRAINTS
+# the folder of the release's func.sdc and shift.sdc, constraints/ where it is empty.
 # The layout scripts take the folder and the layout from the environment.
 define HANDOFF_RULES
 .PHONY: $(1)
@@ -39,11 +40,11 @@ $(2)/$(TOP).lef $(2)/$(TOP).v $(2)/$(TOP).spef &: $(3).odb flow/handoff_views.tc
 
 # The models are timed without the SDC's driving cells, which would count the driver
 # of the clock port into every arc.
-$(2)/model.sdc: $$(FUNC_SDC)
+$(2)/model.sdc: $(if $(5),$(5)/func.sdc,$$(FUNC_SDC))
 	@mkdir -p $$(@D)
 	grep -v '^set_driving_cell' $$< > $$@
 
-$(2)/model_shift.sdc: $$(SHIFT_SDC)
+$(2)/model_shift.sdc: $(if $(5),$(5)/shift.sdc,$$(SHIFT_SDC))
 	@mkdir -p $$(@D)
 	grep -v '^set_driving_cell' $$< > $$@
 
@@ -62,7 +63,7 @@ $(2)/$(TOP).gds: $(3).gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(2)/%.sdc: constraints/%.sdc
+$(2)/%.sdc: $(or $(5),constraints)/%.sdc
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
@@ -71,10 +72,10 @@ $(2)/pin_order.csv: $$(PIN_ORDER)
 	cp $$< $$@
 endef
 
-# Views of a later release and their checks, as $(call release_views,PREFIX,FOLDER,LAYOUT,FIRST):
+# Views of a later release and their checks, as $(call release_views,PREFIX,FOLDER,LAYOUT,FIRST,CONSTRAINTS):
 # the targets PREFIXhandoff, PREFIXabstract-check and PREFIXmodels-check, with their files in
 # FOLDER/handoff, FOLDER/abstract and FOLDER/models.
-release_views = $(eval $(call HANDOFF_RULES,$(1)handoff,$(2)/handoff,$(3),$(4)))$(eval \
+release_views = $(eval $(call HANDOFF_RULES,$(1)handoff,$(2)/handoff,$(3),$(4),$(5)))$(eval \
   $(call ABSTRACT_RULES,$(1)abstract-check,$(2)/abstract,$(2)/handoff,$(3)))$(eval \
   $(call MODELS_RULES,$(1)models-check,$(2)/models,$(2)/handoff,$(3)))
 

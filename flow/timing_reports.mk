@@ -10,7 +10,9 @@ EXCEPTIONS_SDC_shift = $(SHIFT_SDC)
 EXCEPTIONS_SDC_flow = $(FLOW_SDC)
 
 # Report the endpoints under each exception and the scan_en paths of one layout, as
-# $(call EXCEPTIONS_RULES,TARGET,LAYOUT,FOLDER) with LAYOUT the routed database without its suffix.
+# $(call EXCEPTIONS_RULES,TARGET,LAYOUT,FOLDER,CONSTRAINTS) with LAYOUT the routed database without its
+# suffix and CONSTRAINTS the folder of the release's func.sdc, shift.sdc and flow.sdc, where they are
+# not those of release 1.0.
 # The reports read the layout as it stands and never rebuild it.
 define EXCEPTIONS_RULES
 .PHONY: $(1)
@@ -24,7 +26,7 @@ $(3)/%.rpt: PNR_LOG = $$(BUILD)/logs/exceptions_$$*.log
 $(3)/%.rpt: FORCE
 	@mkdir -p $$(@D)
 	export EXCEPTIONS_MODE=$$(word 1,$$(subst _, ,$$*)) EXCEPTIONS_CORNER=$$(word 2,$$(subst _, ,$$*)) \
-	  EXCEPTIONS_SDC=$$(EXCEPTIONS_SDC_$$(word 1,$$(subst _, ,$$*))) ROUTED=$(2) SPEF=$(2).spef EXCEPTIONS_REPORT=$$@; \
+	  EXCEPTIONS_SDC=$(if $(4),$(4)/$$(word 1,$$(subst _, ,$$*)).sdc,$$(EXCEPTIONS_SDC_$$(word 1,$$(subst _, ,$$*)))) ROUTED=$(2) SPEF=$(2).spef EXCEPTIONS_REPORT=$$@; \
 	  $$(PNR) scripts/report_exceptions.tcl 2>&1 | tee $(3)/$$*.log; exit $$$${PIPESTATUS[0]}
 endef
 

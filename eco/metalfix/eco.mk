@@ -1,26 +1,9 @@
 # Release 1.3 sources: the release 1.2 sources with the patches of eco/metalfix/ applied to a copy
 
 METALFIX_DIR := build/metalfix
-METALFIX_SRC := $(METALFIX_DIR)/src
 METALFIX_PATCHES := $(TAPEOUT_PATCHES) $(wildcard eco/metalfix/rtl.patch eco/metalfix/tb.patch)
 
-.PHONY: metalfix-src
-
-metalfix-src: $(METALFIX_SRC)/applied
-
-$(METALFIX_DIR)/src.hash: FORCE
-	@$(STAMP) $@ $(METALFIX_PATCHES) $(ECO_BASE)
-
-# copy the frozen files and apply each patch in order
-$(METALFIX_SRC)/applied: $(METALFIX_DIR)/src.hash
-	rm -rf $(METALFIX_SRC)
-	mkdir -p $(METALFIX_SRC)
-	cp -r rtl tb model constraints $(METALFIX_SRC)/
-	@for patch in $(METALFIX_PATCHES); do \
-	  echo "applying $$patch"; \
-	  patch -s -p1 -d $(METALFIX_SRC) < $$patch || exit 1; \
-	done
-	touch $@
+$(call RELEASE_SOURCES,METALFIX_,metalfix)
 
 # Release 1.3 bench: the patched RTL and bench, with the bench's SRAM models. The runs of 1.3 lie in
 # their own folder beside those of 1.1 and 1.2, and the 1.0 run registers stays out as before.
