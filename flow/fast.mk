@@ -3,8 +3,9 @@
 
 FAST_STAGES := spares:place decap:grt
 
-# the port nets held after placement, as in release 2.0
-FAST_PLACE_KEEP_PORT_NETS := 1
+# the port nets held from the port buffers on: setup repair during placement took the buffer off
+# core_rst_n (run fast-02)
+FAST_PLACE_KEEP_PORT_NETS := buffers
 
 # revision that the ties give
 FAST_REVISION ?= 0x30
@@ -13,4 +14,11 @@ FAST_OUTLINE_START ?= $(LOWPOWER_RESULT).def
 # the README's picture
 FAST_PICTURE := routed.png
 
+# Setup margins over release 2.0's. The flow times both corners in one session, where the port
+# budgets' reference register can lie 0.15 ns earlier than the sign-off's, which picks it at the slow
+# corner alone (run fast-01: rl_ready to u_readout.rl_data +0.072 ns here, -0.067 ns at sign-off).
+FAST_CTS_SETUP_MARGIN := 0.2
+FAST_ROUTE_SETUP_MARGIN := 0.2
+
 $(call RESPIN_RULES,FAST_,fast)
+

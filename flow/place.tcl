@@ -16,6 +16,12 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 buffer_ports -inputs -outputs
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
+# Keep each port on its buffer from here on where the release asks for it. Setup repair on the reset
+# bypass, which the layout constraints time with test_mode free, took the buffer off core_rst_n.
+if {$::env(PLACE_KEEP_PORT_NETS) eq "buffers"} {
+  set_dont_touch [get_nets -of_objects [concat [all_inputs -no_clocks] [all_outputs]]]
+}
+
 # Lift the case analysis on scan_en while the design rules are repaired, or its net keeps
 # all of its thousands of loads on one driver instead of a buffer tree.
 unset_case_analysis [get_ports scan_en]
@@ -36,7 +42,7 @@ estimate_parasitics -placement
 
 # Keep each port on the buffer that it drives. Repair after the tree can otherwise take the buffer
 # out and hang logic on the port itself.
-if {$::env(PLACE_KEEP_PORT_NETS)} {
+if {$::env(PLACE_KEEP_PORT_NETS) eq "1"} {
   set_dont_touch [get_nets -of_objects [concat [all_inputs -no_clocks] [all_outputs]]]
 }
 

@@ -85,7 +85,7 @@ $$($(1)DIR)/route/reports/timing_%.rpt: $$($(1)RESULT).odb flow/eco_timing.tcl
 # release's functional constraints
 .PHONY: $(2)-groups
 $(2)-groups: PNR_LOG = $$($(1)DIR)/logs/groups.log
-$(2)-groups: scripts/report_groups.tcl
+$(2)-groups: scripts/report_groups.tcl scripts/report_hold_buffers.tcl
 	@mkdir -p $$($(1)DIR)/groups
 	@for corner in slow fast; do \
 	  export GROUPS_SDC=$$($(1)FUNC_SDC) GROUPS_CORNER=$$$$corner; \
@@ -96,6 +96,8 @@ $(2)-groups: scripts/report_groups.tcl
 	  (export GROUPS_DB=$$($(1)RESULT).odb GROUPS_SPEF=$$($(1)RESULT).spef GROUPS_TREE=1; \
 	    $$(PNR) scripts/report_groups.tcl > $$($(1)DIR)/groups/route_$$$$corner.rpt 2>&1) || exit 1; \
 	done
+	@export HOLD_DB=$$($(1)RESULT).odb; $$(PNR) scripts/report_hold_buffers.tcl > $$($(1)DIR)/groups/hold_buffers.rpt 2>&1
+	@grep "^hold_buffers" $$($(1)DIR)/groups/hold_buffers.rpt
 	@echo "group reports in $$($(1)DIR)/groups"
 endef
 

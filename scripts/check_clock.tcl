@@ -5,16 +5,24 @@ set sram_dir $::env(SRAM_DIR)
 set def $::env(CHECK_DEF)
 set max_insertion [expr {[info exists ::env(CHECK_MAX_INSERTION)] ? $::env(CHECK_MAX_INSERTION) : 3.0}]
 set max_skew [expr {[info exists ::env(CHECK_MAX_SKEW)] ? $::env(CHECK_MAX_SKEW) : 0.6}]
+set min_lead [expr {[info exists ::env(CHECK_MIN_LEAD)] ? $::env(CHECK_MIN_LEAD) : 0.0}]
+set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "slow"}]
 set macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
-puts "check_clock: reading $def at the slow corner"
+set cell_views [dict create slow slow_1p08V_125C fast fast_1p32V_m40C]
+set sram_views [dict create slow slow_1p08V_125C fast fast_1p32V_m55C]
+if {![dict exists $cell_views $corner]} {
+  puts "check_clock: FAIL no views for the corner $corner"
+  exit 1
+}
+puts "check_clock: reading $def at the $corner corner"
 
-# views at the slow corner
+# views at the corner
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $platform/lib/sg13g2_stdcell_[dict get $cell_views $corner].lib
 foreach macro $macros {
   read_lef $sram_dir/lef/$macro.lef
-  read_liberty $sram_dir/lib/${macro}_slow_1p08V_125C.lib
+  read_liberty $sram_dir/lib/${macro}_[dict get $sram_views $corner].lib
 }
 read_def $def
 
@@ -123,6 +131,61 @@ foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
     [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
 }
 
+# Registers behind each clock gate against the free ones
+# A register's clock net is traced up through the tree's buffers to a gate or to the port.
+proc clock_gate_of {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[$inst findITerm GCLK] ne "NULL"} {
+      return [$inst getName]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+set free_times {}
+set gated_times [dict create]
+foreach item $arrivals {
+  set pin [get_pins [lindex $item 0]]
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $cell ref_name] in $macros} continue
+  set iterm [[$block findInst [get_full_name $cell]] findITerm [get_property $pin lib_pin_name]]
+  set gate [clock_gate_of [$iterm getNet]]
+  if {$gate eq ""} {
+    lappend free_times [lindex $item 1]
+  } else {
+    dict lappend gated_times $gate [lindex $item 1]
+  }
+}
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+set offsets {}
+dict for {gate times} $gated_times {
+  lappend offsets [list $gate [expr {[mean $times] - [mean $free_times]}] [llength $times]]
+}
+set offsets [lsort -real -index 1 $offsets]
+set all_gated [concat {*}[dict values $gated_times]]
+puts [format "check_clock: %d registers on a free clock, mean %.3f ns; %d behind %d gates, mean %.3f ns" \
+  [llength $free_times] [mean $free_times] [llength $all_gated] [dict size $gated_times] [mean $all_gated]]
+foreach item [list [lindex $offsets 0] [lindex $offsets end]] {
+  puts [format "check_clock: gate %-44s %4d registers, mean %+.3f ns from the free registers" \
+    [lindex $item 0] [lindex $item 2] [lindex $item 1]]
+}
+
 # SRAM clock against the registers that take its read data
 # A macro clock that comes later than its read registers eats into the 1.2 ns that is left
 # after the SRAM clock-to-output, so it may only be early.
@@ -147,7 +210,7 @@ foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
   set lead [expr {$earliest_reader - $macro_clock}]
   puts [format "check_clock: %-40s clock %.3f ns, %3d read registers from %.3f ns, lead %+.3f ns" \
     [get_full_name $macro] $macro_clock [llength $readers] $earliest_reader $lead]
-  if {$lead < 0} {
+  if {$lead < $min_lead} {
     incr late_macros
   }
 }
@@ -159,7 +222,7 @@ if {$spare_sinks < [llength $spare_flops]} {
   set failed 1
 }
 if {$late_macros} {
-  puts "check_clock: FAIL $late_macros SRAMs are clocked after their read registers"
+  puts [format "check_clock: FAIL %d SRAMs lead their read registers by less than %+.3f ns" $late_macros $min_lead]
   set failed 1
 }
 if {$latest > $max_insertion} {
