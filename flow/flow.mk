@@ -27,6 +27,7 @@ export PIN_ORDER := flow/pin_order.csv
 # global placement and scan
 export GPL_DENSITY := 0.62
 export SCAN_CHAINS := 8
+export SCAN_ORDER := serpentine
 
 # placement
 export PLACE_SETUP_MARGIN := 0.05
@@ -78,7 +79,7 @@ STAGE_FILES_floorplan := floorplan.odb floorplan.def
 
 STAGE_FOLDER_gpl := place
 STAGE_INPUTS_gpl := flow/gpl.tcl flow/load.tcl flow/scan_stitch.tcl
-STAGE_SETTINGS_gpl := GPL_DENSITY SCAN_CHAINS
+STAGE_SETTINGS_gpl := GPL_DENSITY SCAN_CHAINS SCAN_ORDER
 STAGE_FILES_gpl := gpl.odb gpl.def chains.txt
 
 STAGE_FOLDER_place := place
@@ -185,14 +186,20 @@ $(2)/route/$(TOP).png: $(2)/route/$(TOP).def flow/route_image.tcl
 	ROUTE_DIR=$(2)/route QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/route_image.tcl 2>&1 \
 	  | tee $(2)/route/image.log; exit $$$${PIPESTATUS[0]}
 
-# core_clk insertion delay and skew, on the clock tree and on the routed design
+# core_clk insertion delay and skew, on the clock tree and on the routed design, at each corner of
+# CLOCK_CHECK_CORNERS
 $(1)clock-check: PNR_LOG = $(2)/logs/$(1)clock-check.log
 $(1)clock-check: $(2)/cts/$(TOP).cts.def $(2)/route/$(TOP).def
-	export CHECK_DEF=$(2)/cts/$(TOP).cts.def; $$(PNR) scripts/check_clock.tcl 2>&1 \
-	  | tee $(2)/cts/check_clock.log; exit $$$${PIPESTATUS[0]}
-	export CHECK_DEF=$(2)/route/$(TOP).def; $$(PNR) scripts/check_clock.tcl 2>&1 \
-	  | tee $(2)/route/check_clock.log; exit $$$${PIPESTATUS[0]}
+	@for corner in $$(CLOCK_CHECK_CORNERS); do \
+	  suffix=$$$$([ $$$$corner = slow ] || echo _$$$$corner); \
+	  for stage in cts/$(TOP).cts route/$(TOP); do \
+	    (export CHECK_DEF=$(2)/$$$$stage.def CHECK_CORNER=$$$$corner; $$(PNR) scripts/check_clock.tcl 2>&1 \
+	      | tee $(2)/$$$${stage%%/*}/check_clock$$$$suffix.log; exit $$$${PIPESTATUS[0]}) || exit 1; \
+	  done; \
+	done
 endef
+
+CLOCK_CHECK_CORNERS ?= slow
 
 # The layout of a release from synthesis to GDS, as $(call LAYOUT_RULES,PREFIX,FOLDER,NETLIST,SETTINGS,EXTRA):
 # targets named PREFIX followed by the stage (floorplan, gpl, place, cts, grt, route, gds, clock-check and

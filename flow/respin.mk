@@ -66,6 +66,11 @@ $(2)-revision-check: $$($(1)RESULT).v $$($(1)RESULT).def
 	$$(PYTHON) scripts/check_revision.py $$^ --liberty $$(ECO_LIBERTY) $$(addprefix --macro-liberty ,$$(ECO_MACRO_LIBERTY)) \
 	  $$(addprefix --lef ,$$(LAYOUT_LEFS)) --value $$($(1)REVISION)
 
+# the clock check with the release's constraints and least SRAM lead
+$(2)-clock-check: export FUNC_SDC := $$($(1)FUNC_SDC)
+$(2)-clock-check: export CHECK_MIN_LEAD := $$(or $$($(1)SRAM_MIN_LEAD),0.0)
+$(2)-clock-check: CLOCK_CHECK_CORNERS := $$(or $$($(1)CLOCK_CHECK_CORNERS),slow)
+
 # scan shift through every chain, as the stitching recorded them
 $(2)-scan: $$($(1)RESULT).v $$($(1)DIR)/place/chains.txt
 	$$(MAKE) --no-print-directory gate-scan GATE_NETLIST=$$($(1)RESULT).v GATE_CHAINS=$$($(1)DIR)/place/chains.txt \

@@ -70,6 +70,30 @@ proc serpentine {flops dbu} {
   return $ordered
 }
 
+# Order flops by clock gate, each gate's flops along the serpentine and the gates in the order of
+# their first flop on it. Hold repair buffered nearly every shift path between two gated branches,
+# where the derates act on the clock paths below the point where the branches part.
+proc gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm GCLK] ne "NULL"} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return ""
+}
+proc by_gate {flops} {
+  set groups [dict create]
+  foreach inst $flops {
+    dict lappend groups [gate_of $inst] $inst
+  }
+  set ordered {}
+  dict for {gate members} $groups {
+    lappend ordered {*}$members
+  }
+  return $ordered
+}
+
 # The synchronizer wrappers call their first stage meta, whatever the instance is called.
 proc is_first_stage {inst} {
   set name [string map {\\ {}} [$inst getName]]
@@ -78,6 +102,11 @@ proc is_first_stage {inst} {
 
 # seven core chains cut from one serpentine, the fabric chain on its own
 set core_flops [serpentine [dict get $flops_by_clock core_clk] $dbu]
+if {$::env(SCAN_ORDER) eq "gates"} {
+  set core_flops [by_gate $core_flops]
+} elseif {$::env(SCAN_ORDER) ne "serpentine"} {
+  error "scan: SCAN_ORDER is serpentine or gates, not $::env(SCAN_ORDER)"
+}
 set core_chains [expr {$chain_count - 1}]
 set chains {}
 set total [llength $core_flops]
