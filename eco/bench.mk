@@ -1,14 +1,16 @@
 # Bench rules of a release on the patched sources
 
 # A release gets its bench targets as
-# $(call RELEASE_BENCH_RULES,PREFIX,NAME,RELEASE,FOLDER,SOURCES,SUITES,MISSES). PREFIX begins the
-# names of its variables and NAME those of its targets, NAME being also its own suite. RELEASE is
-# the release number, 1.3 for a design whose REVISION reads 0x13. FOLDER is its build folder,
-# SOURCES its patched copy and SUITES the folders of tests/cases that it runs. MISSES lists runs of
-# earlier releases as SUITE/RUN:REVISION, each expecting REVISION where this release reads its own.
-# A listed miss runs apart and passes only by failing at those reads and nowhere else. The release
-# sets PREFIX_TEST, the run of NAME-bench-one, before the call, and PREFIX_LATER_SUITES, the suites
-# that its model cannot write, where there are any.
+# $(call RELEASE_BENCH_RULES,PREFIX,NAME,RELEASE,FOLDER,SOURCES,SUITES,MISSES,CASES,PERIOD). PREFIX
+# begins the names of its variables and NAME those of its targets, NAME being also its own suite.
+# RELEASE is the release number, 1.3 for a design whose REVISION reads 0x13. FOLDER is its build
+# folder, SOURCES its patched copy and SUITES the folders of the vectors that it runs. MISSES lists
+# runs of earlier releases as SUITE/RUN:REVISION, each expecting REVISION where this release reads
+# its own. A listed miss runs apart and passes only by failing at those reads and nowhere else.
+# CASES, where given, is the folder of vectors in place of tests/cases, and PERIOD the core period
+# in ns at which every run goes in place of the bench's own. The release sets PREFIX_TEST, the run
+# of NAME-bench-one, before the call, and PREFIX_LATER_SUITES, the folders of its vectors that its
+# model cannot write, where there are any.
 
 bench_empty :=
 bench_space := $(bench_empty) $(bench_empty)
@@ -43,6 +45,10 @@ $(1)_FOUR_STATE_DIR := $(4)/four-state
 $(1)_ENGINES2_DIR := $(4)/engines2
 $(1)_ENGINES2_FILES := $$($(1)_ENGINES2_DIR)/files.f
 $(1)_RUNS_DIR := $(4)/runs
+$(1)_CASES := $(or $(8),tests/cases)
+$(1)_CASES_ARGUMENT := $(if $(8),+cases=$(8))
+$(1)_PERIOD := $(if $(9),PERIOD_NS=$(9))
+$(1)_FIRST_RUN_DIR := $(if $(8),$(4)/runs/release-1.0,.)
 
 .PHONY: $(2)-bench $(2)-bench-four-state $(2)-bench-engines2 $(2)-cases-check $(2)-coverage $(2)-bench-one
 
@@ -74,47 +80,50 @@ $$($(1)_BENCH_BINARY): $$($(1)_BENCH_FILES) $(5)/applied
 $(2)-bench: $$($(1)_BENCH_BINARY)
 	@echo "release 1.0 runs"
 	@status=0; \
-	$(5)/tb/run_tests.sh $$($(1)_BENCH_DIR)/logs . "$$(ECO_TESTS)" $$(abspath $$($(1)_BENCH_BINARY)) \
-		|| status=1; \
+	$$($(1)_PERIOD) $(5)/tb/run_tests.sh $$($(1)_BENCH_DIR)/logs . "$$(ECO_TESTS)" \
+		$$(abspath $$($(1)_BENCH_BINARY)) $$($(1)_CASES_ARGUMENT) || status=1; \
 	for suite in $$($(1)_SUITES); do \
 	  echo "$$$$suite runs"; \
 	  skip=$$$$($(call bench_skip,$(7))); \
-	  $(5)/tb/run_tests.sh $$($(1)_BENCH_DIR)/logs/$$$$suite . \
-		"$$$$(cd tests/cases/$$$$suite && ls -d */ | tr -d / | grep -vx "$$$$skip" | tr '\n' ' ')" \
-		$$(abspath $$($(1)_BENCH_BINARY)) +suite=$$$$suite || status=1; \
+	  $$($(1)_PERIOD) $(5)/tb/run_tests.sh $$($(1)_BENCH_DIR)/logs/$$$$suite . \
+		"$$$$(cd $$($(1)_CASES)/$$$$suite && ls -d */ | tr -d / | grep -vx "$$$$skip" | tr '\n' ' ')" \
+		$$(abspath $$($(1)_BENCH_BINARY)) $$($(1)_CASES_ARGUMENT) +suite=$$$$suite || status=1; \
 	done; \
 	$(foreach miss,$(7),echo "listed miss: $(call bench_miss_name,$(miss))"; \
-	$(5)/tb/run_tests.sh $$($(1)_BENCH_DIR)/logs/$(call bench_miss_folder,$(miss),$(7)) . "$(call bench_miss_run,$(miss))" \
-		$$(abspath $$($(1)_BENCH_BINARY)) +suite=$(call bench_miss_suite,$(miss)) > /dev/null; \
+	$$($(1)_PERIOD) $(5)/tb/run_tests.sh $$($(1)_BENCH_DIR)/logs/$(call bench_miss_folder,$(miss),$(7)) . \
+		"$(call bench_miss_run,$(miss))" $$(abspath $$($(1)_BENCH_BINARY)) $$($(1)_CASES_ARGUMENT) \
+		+suite=$(call bench_miss_suite,$(miss)) > /dev/null; \
 	$(call bench_miss_check,$(miss),$(subst .,,$(3))) \
 		$$($(1)_BENCH_DIR)/logs/$(call bench_miss_folder,$(miss),$(7))/$(call bench_miss_run,$(miss)).log || status=1;) \
 	exit $$$$status
 
 # One run of the release's own suite in Verilator, $(1)_TEST
 $(2)-bench-one: $$($(1)_BENCH_BINARY)
-	@$(5)/tb/run_tests.sh $$($(1)_BENCH_DIR)/logs/$(2) . "$$($(1)_TEST)" \
-		$$(abspath $$($(1)_BENCH_BINARY)) +suite=$(2) \
+	@$$($(1)_PERIOD) $(5)/tb/run_tests.sh $$($(1)_BENCH_DIR)/logs/$(2) . "$$($(1)_TEST)" \
+		$$(abspath $$($(1)_BENCH_BINARY)) $$($(1)_CASES_ARGUMENT) +suite=$(2) \
 		|| { grep -m 5 "^ERROR\|core resets:" $$($(1)_BENCH_DIR)/logs/$(2)/$$($(1)_TEST).log; exit 1; }
 
 # Every run in the simulator, four-state. Its target passes no plusargs, so each suite's runs start
-# in a folder whose tests/cases is that suite's.
+# in a folder whose tests/cases is that suite's, and with other vectors the release 1.0 runs too.
 $(2)-bench-four-state: $$($(1)_BENCH_FILES)
 	@for suite in $$($(1)_SUITES); do \
 	  mkdir -p $$($(1)_RUNS_DIR)/$$$$suite/tests; \
-	  ln -sfn $$(abspath tests/cases)/$$$$suite $$($(1)_RUNS_DIR)/$$$$suite/tests/cases; \
+	  ln -sfn $$(abspath $$($(1)_CASES))/$$$$suite $$($(1)_RUNS_DIR)/$$$$suite/tests/cases; \
 	done
+	$(if $(8),@mkdir -p $$($(1)_FIRST_RUN_DIR)/tests && ln -sfn $$(abspath $(8)) $$($(1)_FIRST_RUN_DIR)/tests/cases)
 	@status=0; \
-	$$(MAKE) --no-print-directory bench-four-state FOUR_STATE_FILES=$$($(1)_BENCH_FILES) \
-		FOUR_STATE_DIR=$$($(1)_FOUR_STATE_DIR) TESTS="$$(ECO_TESTS)" BENCH_RUN_DIR=. || status=1; \
+	$$($(1)_PERIOD) $$(MAKE) --no-print-directory bench-four-state FOUR_STATE_FILES=$$($(1)_BENCH_FILES) \
+		FOUR_STATE_DIR=$$($(1)_FOUR_STATE_DIR) TESTS="$$(ECO_TESTS)" BENCH_RUN_DIR=$$($(1)_FIRST_RUN_DIR) \
+		|| status=1; \
 	for suite in $$($(1)_SUITES); do \
 	  skip=$$$$($(call bench_skip,$(7))); \
-	  $$(MAKE) --no-print-directory bench-four-state FOUR_STATE_FILES=$$($(1)_BENCH_FILES) \
+	  $$($(1)_PERIOD) $$(MAKE) --no-print-directory bench-four-state FOUR_STATE_FILES=$$($(1)_BENCH_FILES) \
 		FOUR_STATE_DIR=$$($(1)_FOUR_STATE_DIR)/$$$$suite \
-		TESTS="$$$$(cd tests/cases/$$$$suite && ls -d */ | tr -d / | grep -vx "$$$$skip" | tr '\n' ' ')" \
+		TESTS="$$$$(cd $$($(1)_CASES)/$$$$suite && ls -d */ | tr -d / | grep -vx "$$$$skip" | tr '\n' ' ')" \
 		BENCH_RUN_DIR=$$($(1)_RUNS_DIR)/$$$$suite || status=1; \
 	done; \
 	$(foreach miss,$(7),echo "listed miss: $(call bench_miss_name,$(miss))"; \
-	$$(MAKE) --no-print-directory bench-four-state FOUR_STATE_FILES=$$($(1)_BENCH_FILES) \
+	$$($(1)_PERIOD) $$(MAKE) --no-print-directory bench-four-state FOUR_STATE_FILES=$$($(1)_BENCH_FILES) \
 		FOUR_STATE_DIR=$$($(1)_FOUR_STATE_DIR)/$(call bench_miss_folder,$(miss),$(7)) \
 		TESTS="$(call bench_miss_run,$(miss))" \
 		BENCH_RUN_DIR=$$($(1)_RUNS_DIR)/$(call bench_miss_suite,$(miss)) > /dev/null; \
@@ -136,11 +145,11 @@ $(2)-bench-engines2: $$($(1)_ENGINES2_FILES)
 	  ln -sfn $$(abspath $$($(1)_ENGINES2_DIR)/cases)/$$$$suite $$($(1)_RUNS_DIR)/engines2-$$$$suite/tests/cases; \
 	done
 	@status=0; \
-	$$(MAKE) --no-print-directory bench-four-state FOUR_STATE_FILES=$$($(1)_ENGINES2_FILES) \
+	$$($(1)_PERIOD) $$(MAKE) --no-print-directory bench-four-state FOUR_STATE_FILES=$$($(1)_ENGINES2_FILES) \
 		BENCH_TOP=siarnaq_adr_tb_two_engines FOUR_STATE_DIR=$$($(1)_ENGINES2_DIR) TESTS="$$(ECO_TESTS)" \
 		BENCH_RUN_DIR=$$($(1)_RUNS_DIR)/engines2 || status=1; \
 	for suite in $$($(1)_SUITES); do \
-	  $$(MAKE) --no-print-directory bench-four-state FOUR_STATE_FILES=$$($(1)_ENGINES2_FILES) \
+	  $$($(1)_PERIOD) $$(MAKE) --no-print-directory bench-four-state FOUR_STATE_FILES=$$($(1)_ENGINES2_FILES) \
 		BENCH_TOP=siarnaq_adr_tb_two_engines FOUR_STATE_DIR=$$($(1)_ENGINES2_DIR)/$$$$suite \
 		TESTS="$$$$(cd $$($(1)_ENGINES2_DIR)/cases/$$$$suite && ls -d */ | tr -d / | tr '\n' ' ')" \
 		BENCH_RUN_DIR=$$($(1)_RUNS_DIR)/engines2-$$$$suite || status=1; \
@@ -162,16 +171,16 @@ $(2)-cases-check: $(5)/applied
 		'log="$$$$1/logs/$$$$(echo "$$$$0" | tr / -).log"; \
 		 $$(PYTHON) -B $(5)/model/cases.py --out "$$$$1/model" "$$$$0" > "$$$$log" 2>&1 \
 		 || { tail -n 20 "$$$$log"; echo "case $$$$0 failed"; exit 255; }' {} "$$$$scratch"; \
-	cp -r tests/cases "$$$$scratch/committed"; \
+	cp -r $$($(1)_CASES) "$$$$scratch/committed"; \
 	for miss in $(7); do \
 	  left=$$$${miss%:*}; \
 	  expected=000000$$$${miss#*:}; \
 	  echo "comparing $$$$left apart: only its REVISION reads may differ"; \
-	  cmp tests/cases/$$$$left/stim.hex "$$$$scratch/model/$$$$left/stim.hex"; \
-	  cmp tests/cases/$$$$left/expect.hex "$$$$scratch/model/$$$$left/expect.hex"; \
-	  test "$$$$(ls tests/cases/$$$$left)" = "$$$$(ls "$$$$scratch/model/$$$$left")" \
+	  cmp $$($(1)_CASES)/$$$$left/stim.hex "$$$$scratch/model/$$$$left/stim.hex"; \
+	  cmp $$($(1)_CASES)/$$$$left/expect.hex "$$$$scratch/model/$$$$left/expect.hex"; \
+	  test "$$$$(ls $$($(1)_CASES)/$$$$left)" = "$$$$(ls "$$$$scratch/model/$$$$left")" \
 		|| { echo "$$$$left holds other files than the model writes"; exit 1; }; \
-	  paste -d '|' tests/cases/$$$$left/ahb.hex "$$$$scratch/model/$$$$left/ahb.hex" \
+	  paste -d '|' $$($(1)_CASES)/$$$$left/ahb.hex "$$$$scratch/model/$$$$left/ahb.hex" \
 		| awk -F '|' -v expected=$$$$expected -v gave=000000$(subst .,,$(3)) ' \
 		$$$$1 == $$$$2 { next } \
 		{ kind = substr($$$$1, 9, 2) } \
@@ -184,10 +193,10 @@ $(2)-cases-check: $(5)/applied
 		      exit (other > 0 || revision == 0) }'; \
 	  rm -rf "$$$$scratch/committed/$$$$left" "$$$$scratch/model/$$$$left"; \
 	done; \
-	echo "comparing every other run of tests/cases with the release $(3) model$$(if $$($(1)_LATER_SUITES),$$(bench_comma) without the later suites: $$($(1)_LATER_SUITES))"; \
+	echo "comparing every other run of $$($(1)_CASES) with the release $(3) model$$(if $$($(1)_LATER_SUITES),$$(bench_comma) without the later suites: $$($(1)_LATER_SUITES))"; \
 	rm -rf $$(foreach suite,$$($(1)_LATER_SUITES),"$$$$scratch/committed/$$(suite)"); \
 	diff -r -q "$$$$scratch/model" "$$$$scratch/committed"; \
-	echo "tests/cases matches the release $(3) model, the listed misses apart from their REVISION reads"
+	echo "$$($(1)_CASES) matches the release $(3) model$(if $(7),$$(bench_comma) the listed misses apart from their REVISION reads)"
 
 # Line and branch coverage of the units in $(1)_COVERAGE_UNITS, over every run or over
 # $(1)_COVERAGE_RUNS (names of coverage files, such as $(2)-registers)
@@ -211,15 +220,16 @@ $(2)-coverage: $$($(1)_COVERAGE_BINARY)
 	@mkdir -p $$($(1)_COVERAGE_DIR)/data
 	@status=0; \
 	for test in $$(ECO_TESTS); do \
-	  $(5)/tb/run_tests.sh $$($(1)_COVERAGE_DIR)/logs . "$$$$test" $$(abspath $$($(1)_COVERAGE_BINARY)) \
+	  $$($(1)_PERIOD) $(5)/tb/run_tests.sh $$($(1)_COVERAGE_DIR)/logs . "$$$$test" \
+		$$(abspath $$($(1)_COVERAGE_BINARY)) $$($(1)_CASES_ARGUMENT) \
 		+verilator+coverage+file+$$(abspath $$($(1)_COVERAGE_DIR))/data/$$$$test.dat > $$($(1)_COVERAGE_DIR)/run.log \
 		|| status=1; \
 	  head -n 1 $$($(1)_COVERAGE_DIR)/run.log; \
 	done; \
 	for suite in $$($(1)_SUITES); do \
-	  for test in $$$$(cd tests/cases/$$$$suite && ls -d */ | tr -d /); do \
-	    $(5)/tb/run_tests.sh $$($(1)_COVERAGE_DIR)/logs/$$$$suite . "$$$$test" \
-		$$(abspath $$($(1)_COVERAGE_BINARY)) +suite=$$$$suite \
+	  for test in $$$$(cd $$($(1)_CASES)/$$$$suite && ls -d */ | tr -d /); do \
+	    $$($(1)_PERIOD) $(5)/tb/run_tests.sh $$($(1)_COVERAGE_DIR)/logs/$$$$suite . "$$$$test" \
+		$$(abspath $$($(1)_COVERAGE_BINARY)) $$($(1)_CASES_ARGUMENT) +suite=$$$$suite \
 		+verilator+coverage+file+$$(abspath $$($(1)_COVERAGE_DIR))/data/$$$$suite-$$$$test.dat \
 		> $$($(1)_COVERAGE_DIR)/run.log \
 		|| { $(foreach miss,$(7),test "$$$$suite/$$$$test" = "$(call bench_miss_name,$(miss))" ||) status=1; }; \

@@ -6,3 +6,35 @@ FAST_DIR := build/fast
 FAST_PATCHES := $(LOWPOWER_PATCHES) $(wildcard fast/rtl.patch fast/tb.patch)
 
 $(call RELEASE_SOURCES,FAST_,fast)
+
+# Release 3.0 bench: every run of releases 1.0 to 2.0 and that of 3.0, at a core period of 8.0 ns,
+# on vectors that the release 3.0 model writes for that period into their own folder. Written
+# again by that model, the registers runs of releases 1.2 to 2.0 expect REVISION to read 0x30, so
+# none of them is a listed miss. fast/registers makes the checks of lowpower/registers.
+FAST_CASES := tests/cases/period-8ns
+FAST_PERIOD_NS := 8.0
+FAST_TEST ?= registers
+FAST_COVERAGE_UNITS ?= adr_ahb_regs adr_revision_bit adr_selftest adr_selftest_port
+
+$(eval $(call RELEASE_BENCH_RULES,FAST,fast,3.0,$(FAST_DIR),$(FAST_SRC),\
+	$(ECO_SUITE) $(TAPEOUT_SUITE) $(METALFIX_SUITE) $(LOWPOWER_SUITE) fast,,$(FAST_CASES),$(FAST_PERIOD_NS)))
+
+.PHONY: fast-cases
+
+# Write the vectors of release 3.0 with its model, four cases at a time, and put them in place
+# only once every case is written
+fast-cases: $(FAST_SRC)/applied
+	@set -e -o pipefail; \
+	scratch=$$(mktemp -d); \
+	trap 'rm -rf "$$scratch"' EXIT; \
+	names=$$(cd $(FAST_SRC)/model && $(PYTHON) -B -c 'import cases; print(" ".join(cases.CASES))'); \
+	echo "writing $$(echo $$names | wc -w) cases with the release 3.0 model"; \
+	mkdir -p "$$scratch/logs"; \
+	echo $$names | tr ' ' '\n' | xargs -P $(ECO_JOBS) -I {} sh -c \
+		'log="$$1/logs/$$(echo "$$0" | tr / -).log"; \
+		 $(PYTHON) -B $(FAST_SRC)/model/cases.py --out "$$1/cases" "$$0" > "$$log" 2>&1 \
+		 || { tail -n 20 "$$log"; echo "case $$0 failed"; exit 255; }; \
+		 grep -h " wrote " "$$log"' {} "$$scratch"; \
+	rm -rf $(FAST_CASES); \
+	cp -r "$$scratch/cases" $(FAST_CASES); \
+	echo "$(FAST_CASES) written"
