@@ -16,10 +16,32 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 buffer_ports -inputs -outputs
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
-# Keep each port on its buffer from here on where the release asks for it. Setup repair on the reset
-# bypass, which the layout constraints time with test_mode free, took the buffer off core_rst_n.
+# Keep each port on its buffer from here on where the release asks for it, the buffer too. Setup
+# repair on the reset bypass, which the layout constraints time with test_mode free, took the buffer
+# off core_rst_n, and removed scan inputs' buffers left the port nets too long to mend antennas on.
 if {$::env(PLACE_KEEP_PORT_NETS) eq "buffers"} {
-  set_dont_touch [get_nets -of_objects [concat [all_inputs -no_clocks] [all_outputs]]]
+  # Move each port's buffer to its pin. Ports that the timing-driven placement had buffered already
+  # keep that buffer wherever it stood, up to 1,100 um from the pin.
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} continue
+    set inst [[lindex [$net getITerms] 0] getInst]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+    lassign [$inst getLocation] inst_x inst_y
+    if {abs($inst_x - $x) + abs($inst_y - $y) > 20 * [$block getDbUnitsPerMicron]} {
+      $inst setLocation $x $y
+      incr moved
+    }
+  }
+  puts "place: $moved port buffers moved to their pins"
+  set port_nets [get_nets -of_objects [concat [all_inputs -no_clocks] [all_outputs]]]
+  set_dont_touch $port_nets
+  set_dont_touch [get_cells -of_objects [get_pins -of_objects $port_nets]]
 }
 
 # Lift the case analysis on scan_en while the design rules are repaired, or its net keeps

@@ -38,7 +38,7 @@ stage = "layout"
 reason = "the chains are stitched to equal length after the first global placement"
 
 [power]
-workload = "test=workload +cases=tests/cases/period-8ns"
+workload = "test=workload,cases=period-8ns"
 
 [[allow]]
 what = "unread_input"
