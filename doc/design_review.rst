@@ -459,3 +459,102 @@ round against the requirements, the rest of the plan and the RTL of release
 The review did not question gating the clock-crossing copies and the FIFO
 entries, the spare flip-flops behind a disabled spare gate, or the outline,
 pins and pin order held by ``[frozen]``.
+
+Speed grade
+-----------
+
+The plan's section on the speed grade of release 3.0 was reviewed in one
+round against the requirements, the rest of the plan and the layout of
+release 2.0. Rows G1 to G5 are its findings. Runs named ``fast-NN`` are
+layout runs with their records in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 36 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - high
+     - The SRAMs' read and compare registers sit behind clock gates while
+       the SRAM clock pins are free. If the gate's delay (0.26 to 0.36 ns at
+       the slow corner) is what gives the SRAM clock its lead, balancing the
+       gated branches against the free ones turns the lead negative and takes
+       the same time from the paths on ``DOUT``.
+     - Every SRAM clock must lead its read and compare registers by at least
+       +0.05 ns at both corners. The first tree run reports each wrapper's
+       lead and worst ``DOUT`` slack before any change to the tree.
+     - the clock check at both corners with a least lead of 0.05 ns (``make
+       fast-clock-check``), on the tree and routed; ``fast-01`` lists each
+       wrapper. The tree builder already balances the gated branches (gated
+       and free registers within 0.034 ns on average), and the SRAM clock
+       pins are its earliest sinks, so the lead does not come from the
+       gates: +0.132 ns slow and +0.059 ns fast at least, routed
+       (``fast-05``)
+   * - G2
+     - high
+     - The constraints are locked with the files of release 1.0 and set
+       8.695 ns in ``create_clock``, in the crossings' ``set_max_delay`` and
+       in the scan budgets of a quarter period. Editing them fails ``signoff
+       lock``, and leaving them times release 3.0 at 8.695 ns.
+     - ``fast/rtl.patch`` sets the period of 8.0 ns once in ``func.sdc``
+       (and the crossings' bound in ``shift.sdc``) of the build copy. The
+       release 3.0 configuration and flow read the patched constraints.
+     - ``signoff lock``; the sign-off's ``sdc`` check and ``period_ns`` of
+       8.0 ns in ``siarnaq_adr-fast``
+   * - G3
+     - medium
+     - The vectors come from the model at 8.695 ns. Made again in place at
+       8.0 ns they fail every run of releases 1.0 to 2.0, and kept as they
+       are, the runs at 8.0 ns compare against fabric writes that land in
+       other core cycles.
+     - The patched model, with a core period of 8.0 ns, writes every run
+       into ``tests/cases/period-8ns``, which every run of the 3.0 design
+       description reads. The earlier vectors stay as they are.
+     - ``make fast-cases-check``; the vector checks and benches of releases
+       1.1 to 2.0 in ``make signoff``, unchanged
+   * - G4
+     - medium
+     - ``ingest_msps`` is computed as ``floor(8.0 * beats / span_us)`` in
+       floating point. With one beat in every 8.0 ns cycle the exact value
+       is 1,000, but for about 8% of run lengths the quotient prints 999.
+     - ``fast/tb.patch`` computes the figure in integers from the span in
+       picoseconds. The goal stays at least 1,000.
+     - the sign-off's goal ``bench_ingest_msps`` at least 1,000 (1,000) with
+       ``bench_dropped_beats`` at 0
+   * - G5
+     - medium
+     - Release 2.0 has twelve runs in its design description, the sign-off's
+       most, so a run for the surviving mutant at the level-9 pyramid gate
+       would be a thirteenth, outside the mutant check.
+     - A level-9 read that meets its write, in a run whose vectors are made
+       again anyway. ``zoom`` already holds such reads, and the mutant
+       survives them for the reason given below the table, so no case was
+       added.
+     - the sign-off's ``mutants`` check on ``siarnaq_adr-fast``: 27 of 30,
+       the level-9 mutant a survivor (not met)
+
+The level-9 mutant inverts ``core_clk`` at the clock gate of pyramid level
+9, so levels 9 to 11 take their inputs half a cycle early and look a cycle
+early to the rest of the design. Level 9's completion then comes in the
+same cycle as level 8's, and the pyramid's write arbiter grants the finer
+level first, so every write to ``u_mem1`` happens in the same cycle with the
+same address and data. The level's written count moves early only within
+its write cycle, in which ``mem1_busy`` holds off every read. A cycle trace
+of ``zoom`` at 8.0 ns, normal against mutant, differs only in ``pending``
+and that count in all 34,510 cycles, and a probe of eleven level-9 renders
+with twelve reads within five cycles of their write passed with the mutant
+in. No run at the ports can catch it, and the design was not changed to
+remove it.
+
+The review found these sound: the SRAMs' clock-to-output of 6.56 to 6.70 ns
+at the slow corner and about 0.6 ns left from ``DOUT`` to its register at
+8.0 ns, the power estimate, the ports' 4.5 and 3.7 ns inside the block, the
+crossings' bound of 8.0 ns and ``selftest_cycles`` at the new ratio. It did
+not check the recovery slack at 8.0 ns or the model's handshake at the 4:5
+ratio. Both were checked since: recovery in the sign-off's ``slack`` check (the
+``asynchronous`` group's worst path at the slow corner, +3.125 ns in run
+``fast-05``), and the handshake by every run of the bench at 8.0 ns.

@@ -740,3 +740,70 @@ clock stands still. For a metal-only fix that takes a spare flip-flop:
 
 ``build/lowpower/place/reports/spares.txt`` lists every group with its
 centre and cells.
+
+Speed grade
+-----------
+
+Release 3.0 is the block's 125 MHz speed grade. Drive ``core_clk`` at
+8.0 ns and ``fabric_clk`` at 10 ns as before, so that four fabric cycles
+span exactly five core cycles. The sample bus then delivers 1,000 MS/s.
+The outline, the ports, the pin shapes and the pin order are those of
+release 2.0 (``make fast-outline-check`` compares them with the rebuilt
+release 2.0 DEF), so your top takes either grade's views in the same place
+without other change. Every mask is new. The test mode is unchanged, with
+both clocks at 40 ns.
+
+Port budgets at 8.0 ns
+~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets outside the block are those of the table above, in
+nanoseconds, and the block keeps the rest of the shorter period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside the block
+     - Inside the block, at 8.0 ns
+   * - ``smp_*``
+     - 3.5 ns input delay
+     - 4.5 ns
+   * - ``rl_ready``
+     - 4.3 ns input delay
+     - 3.7 ns
+   * - ``rl_data``, ``rl_valid``, ``rl_last``
+     - 4.3 ns output delay
+     - 3.7 ns
+   * - ``scan_*``, ``test_mode`` on ``core_clk``
+     - a quarter of the period, 2.0 ns in ``func``
+     - the rest of the period
+   * - ``ahb_*``, ``fabric_rst_n``
+     - unchanged, on ``fabric_clk``
+     - unchanged
+
+Each figure inside the block includes the 0.26 ns setup uncertainty of
+``core_clk``. The crossings between the clocks are bounded by one period of
+the faster clock, 8.0 ns. The constraints of release 3.0 are
+``build/fast/handoff/func.sdc`` and ``shift.sdc``, written with the views.
+
+Power and supply
+~~~~~~~~~~~~~~~~
+
+At the workload's activity, now at 125 MHz (the typical corner, ``func``),
+release 3.0 takes 46.31 mW, which is 38.6 mA from the 1.2 V supply on
+average. The ten SRAMs take 32.5 mW and the clock trees 6.4 mW. The
+supply straps and the feed that the block needs are unchanged, and the
+static drop is 0.40 mV (0.03%).
+
+Revision, chains and spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``REVISION`` (0x050) reads 0x30, from eight tie pairs side by side as in
+release 2.0. The chains keep their lengths, seven ``core_clk`` chains of 586
+or 587 registers and the ``fabric_clk`` chain of 277, but are stitched gate
+by gate, so the patterns must be made from the release 3.0 netlist in the
+order that ``build/fast/place/chains.txt`` gives. Release 3.0 has 81 spare
+groups, ``spare_g00`` to ``spare_g80``, each with its spare clock gate, taken
+by a metal-only fix as the section Low-power respin describes. The ten
+``march_fail`` flags still have no reset.
+

@@ -21,7 +21,7 @@ Ports
      - 1
      -
      - south, within 50 um of the southwest corner
-     - core clock, 115 MHz
+     - core clock, 115 MHz (release 3.0: 125 MHz)
    * - ``core_rst_n``
      - in
      - 1
@@ -115,7 +115,8 @@ Sample bus
 ----------
 
 A beat is a cycle with ``smp_valid`` high. There is no back-pressure: the block
-takes a beat in every cycle, 920 MS/s at 115 MHz, and drops none. A trigger mark
+takes a beat in every cycle, 920 MS/s at 115 MHz and 1,000 MS/s at 125 MHz
+(release 3.0), and drops none. A trigger mark
 counts only on a beat. The block ignores the sample bus during a core reset and
 in the first two cycles after ``core_rst_n`` rises. Beats are counted from the
 first beat after that.
@@ -282,9 +283,9 @@ Registers
      - ``REVISION``
      - RO
      - 7:0
-     - 0x20
-     - release of the layout as two BCD digits (0x20 is release 2.0,
-       release 1.3 reads 0x13 and release 1.2 reads 0x12)
+     - 0x30
+     - release of the layout as two BCD digits (0x30 is release 3.0,
+       release 2.0 reads 0x20, release 1.3 0x13 and release 1.2 0x12)
 
 Offsets 0x048 and 0x04C are not in the table and answer ERROR. ``REVISION``
 is held in tie cells, one tie-high and one tie-low cell for each bit, so a
@@ -293,6 +294,14 @@ Release 1.3 changed it in this way from 0x12 to 0x13. Release 2.0 is a new
 layout and sets 0x20 in its sources. Nothing else at the ports changes in
 release 2.0, and every run of release 1.3 gives the same outputs in the same
 cycles.
+
+Release 3.0 is the speed grade of release 2.0 with ``core_clk`` at 125 MHz
+(8.0 ns) and ``fabric_clk`` at 100 MHz as before. It sets 0x30 in its
+sources and changes nothing else at the ports: every core cycle and every
+register behaves as in release 2.0. At the faster clock a fabric write lands
+in a different core cycle, since four fabric cycles now span exactly five
+core cycles and not 4.6, so the handshakes and the self-test finish after
+other counts of core cycles than at 115 MHz.
 
 The clamp of ``STEP`` judges bits 25:0 of the write alone. Release 1.2 judged
 the whole word, so that a write with any of bits 31:26 set stored
@@ -336,7 +345,8 @@ Running a test
    the hold rises, runs until its last word has moved. A render still in
    progress when the hold rises is abandoned.
 3. The core then holds all of its logic but the self-test in reset and runs
-   the march. This takes 10,240 core cycles, 89 us at 115 MHz.
+   the march. This takes 10,240 core cycles, 89 us at 115 MHz and 82 us at
+   125 MHz.
 4. The core leaves the hold as it leaves a core reset. It clears the raster,
    takes the settings that stand in the fabric registers, and arms after
    2,048 beats.

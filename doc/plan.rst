@@ -1794,3 +1794,288 @@ goals are ``power_mw`` at most 50.0 and ``bench_selftest_cycles`` at most
 recorded. The sign-off's twelve runs take ``lowpower/registers`` in the
 place of ``metalfix/registers``. A fault puts the self-test's handshake
 behind a gate that opens on a request (review L1), and the bench must fail.
+
+Speed grade
+-----------
+
+Release 3.0 is the block's 125 MHz speed grade, for a front end that
+delivers 1.0 GS/s: eight samples in every cycle of an 8.0 ns ``core_clk``.
+The function, the ports, the pins, the pin order and the outline are those
+of release 2.0, so that the integrator's top takes either grade unchanged.
+``fabric_clk`` stays at 10 ns, and ``shift`` at 40 ns for both clocks. The
+block is laid out again from synthesis with every mask new. Every other
+target of release 2.0 holds, with the power goal of 50.0 mW now at the
+workload run at 125 MHz.
+
+Sources and constraints
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The sources are those of release 2.0 with the patch pair in ``fast/``.
+``rtl.patch`` sets ``REVISION`` to 0x30 and, in the build copy of the
+constraints, the period of 8.0 ns: ``func.sdc`` sets it once as
+``core_period``, from which ``create_clock``, the crossings'
+``set_max_delay`` and the scan budgets of a quarter period follow, and
+``shift.sdc`` bounds its crossings by it. The committed constraints stay
+those of releases 1.0 to 2.0. The port budgets are the locked ones in
+nanoseconds, which leaves 4.5 ns inside the block behind ``smp_*`` and
+3.7 ns in front of ``rl_*`` and behind ``rl_ready``, each less the 0.26 ns
+of uncertainty.
+
+``tb.patch`` gives the model ``REVISION`` 0x30 and a core period of 8.0 ns,
+adds the run ``fast/registers`` (the checks of ``lowpower/registers`` at
+0x30) and computes ``ingest_msps`` in integers. The model writes every run
+for 8.0 ns into ``tests/cases/period-8ns``, since at the ratio of 4:5 the
+fabric's writes land in other core cycles. No timing report called for a
+change to the RTL, so every core cycle is that of release 2.0.
+
+Timing budget
+~~~~~~~~~~~~~
+
+The first run (``runs/fast-01``) laid out the release 2.0 RTL unchanged at
+8.0 ns. Its worst paths after routing, at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Release 2.0 at 8.695 ns
+     - Release 3.0, first run
+   * - ``DOUT`` to the self-test's compare
+     - +0.813 ns
+     - +0.253 ns
+   * - ``DOUT`` to the read registers
+     - +1.118 ns
+     - +0.535 ns
+   * - ``rl_ready`` to the readout's output registers
+     - +0.961 ns
+     - +0.072 ns (sign-off: -0.067 ns)
+   * - Registers to the SRAM inputs
+     - +1.817 ns
+     - +2.026 ns
+   * - Raster loop
+     - +4.643 ns
+     - +4.020 ns
+   * - Crossings, bound of one core period
+     - +5.157 ns
+     - +4.499 ns
+
+The compare path is the SRAM's clock-to-output of 6.96 ns, derated, and
+0.35 ns of XOR and reduction in front of a 0.35 ns setup time, with the
+0.26 ns uncertainty. It meets because each SRAM clock leads its compare and
+read registers. The ``rl_ready`` path fans out to the readout's 64 output
+registers through seven levels of small cells. It met in the layout's own
+report and missed at sign-off, because the port budgets count from the
+register nearest the mean clock arrival and the sign-off picks that
+register at the slow corner alone, 0.15 ns later than the layout's session,
+which holds both corners. The layout repairs setup with a margin of 0.2 ns
+after the tree and at global routing for that reason. Neither path needs a
+change to the RTL.
+
+Clock tree
+~~~~~~~~~~
+
+The tree builder counts the time behind the design's own clock gates when it
+balances, so the registers behind the 102 gates and the spare gates arrive
+with the free registers: on the first tree, 2.052 ns against 2.086 ns on
+average at the slow corner, and routed within 0.02 ns at both corners. The
+gates' delay is not what gives the SRAM clock its lead. The SRAM clock pins
+are the tree's earliest sinks, since the tree balances the macros' own
+insertion delay, and each SRAM clock leads its read and compare registers
+by +0.15 to +0.31 ns at the slow corner and +0.06 to +0.14 ns at the fast
+one on the first tree. The clock check fails a lead under +0.05 ns at
+either corner.
+
+The hold buffers of release 2.0 did not come from late gated branches
+either. On the first layouts nearly every one on a path between registers
+lay between registers behind two different gates, whose clock paths part
+near the root, so that the derates act on nearly the whole insertion delay
+of each. The chains of release 3.0 are therefore stitched gate by gate:
+each gate's flops follow one another along the serpentine, and the gates
+follow the order of their first flop on it. That took the hold buffers on
+shift paths from 624 to 20, and all hold buffers from 1,586 to 822, against
+1,531 in release 2.0. The released layout (``fast-05``), whose placement
+differs in four port buffers, has 1,037, 12 of them on shift paths and 261
+on register data paths between two gated branches. The SRAM inputs keep
+about 650 in every run, since the SRAMs' hold time at the fast corner is
+large.
+
+Layout flow
+~~~~~~~~~~~
+
+Release 3.0 goes through the same template as release 2.0 (``RESPIN_RULES``
+in ``flow/respin.mk``), with its sources, constraints, revision and outline
+start as parameters (``flow/fast.mk``). It keeps the floorplan, the macro
+places, the grid, the spare groups with their gated clocks, the decap with
+the fill before routing, the revision ties side by side and chains of equal
+length. It differs from release 2.0 in three settings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Release 2.0
+     - Release 3.0
+     - Reason
+   * - Setup margin after the tree, at global routing
+     - 0.1, 0.05 ns
+     - 0.2, 0.2 ns
+     - the reference register of the port budgets (``fast-01``)
+   * - Port nets held
+     - after placement
+     - from port buffering on
+     - repair in placement took the buffer off ``core_rst_n`` (``fast-02``)
+   * - Chain order
+     - serpentine
+     - gate by gate
+     - hold buffers on shift paths (``fast-03``)
+
+No violation was left after routing, so no ECO round on the routed database
+was needed.
+
+Power
+~~~~~
+
+``scripts/power_units.py`` on the sign-off of run ``fast-05``, at the
+workload run at 125 MHz, gives 46.31 mW, 3.7 mW under the goal of 50.0 mW.
+Energy per access stays, so every kind rises with the clock by about the
+ratio of 125 to 115 MHz, 8.7%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind, mW
+     - Release 2.0 at 115 MHz (``lowpower-03``)
+     - Release 3.0 at 125 MHz (``fast-05``)
+   * - Registers
+     - 5.333
+     - 5.768
+   * - Clock buffers
+     - 5.569
+     - 6.079
+   * - Clock gates
+     - 0.447
+     - 0.476
+   * - Macros
+     - 29.894
+     - 32.491
+   * - Logic
+     - 1.346
+     - 1.491
+   * - Total
+     - 42.590
+     - 46.306
+
+By unit, in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Clock buffers
+     - Clock gates
+     - Macros
+     - Logic
+     - Total
+   * - ``g_engine[0..3]``
+     - 2.053
+     - 2.296
+     - 0.069
+     - 27.518
+     - 0.151
+     - 32.090
+   * - ``u_pyramid``
+     - 1.122
+     - 1.049
+     - 0.158
+     - 4.972
+     - 0.281
+     - 7.582
+   * - ``u_ingest``
+     - 0.951
+     - 0.275
+     - 0
+     - 0
+     - 0.179
+     - 1.406
+   * - ``u_readout``
+     - 0.365
+     - 0.428
+     - 0.024
+     - 0
+     - 0.024
+     - 0.841
+   * - top level
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0.789
+     - 0.789
+   * - spare groups
+     - 0
+     - 0.604
+     - 0.150
+     - 0
+     - 0
+     - 0.755
+   * - ``u_mapper``
+     - 0.322
+     - 0.359
+     - 0.017
+     - 0
+     - 0.050
+     - 0.748
+   * - ``u_record``
+     - 0.326
+     - 0.335
+     - 0.008
+     - 0
+     - 0.012
+     - 0.681
+   * - ``u_cdc``
+     - 0.321
+     - 0.305
+     - 0.010
+     - 0
+     - 0.001
+     - 0.636
+   * - ``u_regs``
+     - 0.247
+     - 0.176
+     - 0.002
+     - 0
+     - 0
+     - 0.425
+   * - self-test
+     - 0.051
+     - 0.242
+     - 0.039
+     - 0
+     - 0.001
+     - 0.334
+   * - ``u_core_reset``
+     - 0.011
+     - 0.010
+     - 0
+     - 0
+     - 0
+     - 0.021
+
+The estimate from release 2.0 scaled with the clock was 46.3 mW before
+sizing and hold repair, and the layout came to the same figure.
+
+Sign-off
+~~~~~~~~
+
+``signoff/siarnaq_adr_fast.toml`` (``siarnaq_adr-fast``) includes the locked
+limits, which bound the period from above and hold at 8.0 ns as they stand.
+Its design description ``designs/siarnaq_adr_fast.json`` sets ``core_clk``
+at 8.0 ns, and its modes read the patched constraints. The ``[frozen]`` table
+starts from the release 2.0 DEF that make rebuilds and keeps ports, pins, pin
+order and outline. The goals are ``period_ns`` at most 8.0,
+``bench_ingest_msps`` at least 1,000, ``power_mw`` at most 50.0 and
+``bench_selftest_cycles`` at most 10,500, and the clock, sequential, macro
+and combinational power are recorded. The twelve runs are those of release
+2.0 on the vectors for 8.0 ns, with ``fast/registers`` in the place of
+``lowpower/registers``.

@@ -156,6 +156,56 @@ run is in the file named in the first column.
      - 0
      - 0
      - 3.942, 52.7%
+   * - ``fast-01.rst``
+     - 80e8756
+     - release 2.0 RTL at 8.0 ns: placed, tree and routed; sign-off setup
+       FAIL on the ``rl_ready`` port path
+     - -0.067
+     - -0.077
+     - +0.089
+     - 0
+     - 0
+     - 3.942, 53%
+   * - ``fast-02.rst``
+     - 2bc239d, port nets held after placement
+     - setup margins of 0.2 ns; sign-off setup PASS, electrical FAIL on
+       ``core_rst_n`` without its buffer
+     - +0.197
+     - 0
+     - +0.089
+     - 0
+     - 0
+     - 3.942, 53%
+   * - ``fast-03.rst``
+     - 2bc239d
+     - port nets held from port buffering on; sign-off slack and electrical
+       PASS; 1,586 hold buffers
+     - +0.235
+     - 0
+     - +0.077
+     - 0
+     - 0
+     - 3.942, 53%
+   * - ``fast-04.rst``
+     - 0441f61
+     - chains stitched gate by gate, 822 hold buffers; whole sign-off FAIL on
+       two scan inputs' antennas and the workload's name
+     - +0.169
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - 3.942, 52.4%
+   * - ``fast-05.rst``
+     - 638a015
+     - port buffers at their pins; GDS, SIGNOFF PASS of ``siarnaq_adr-fast``
+       at 46.31 mW, own checks PASS; 1,037 hold buffers
+     - +0.252
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 3.942, 52.5%
 
 The bench record ``metalfix-repro`` gives the runs that reproduced both
 defects of release 1.2. The hand-off records ``abstract-02`` and ``models-02``
@@ -165,4 +215,5 @@ of ``route-07`` and ``eco-01``, and the release run of 1.2 (commit 0016d98)
 rebuilt all three with those and the figures of ``tapeout-01``. The release
 run of 1.3 (commit df2fcc0) rebuilt all four, the last with the figures of
 ``metalfix-01``. The release run of 2.0 (commit c92bf96) rebuilt all five,
-the last with the figures of ``lowpower-03``.
+the last with the figures of ``lowpower-03``. Runs ``fast-01`` to
+``fast-05`` lay out release 3.0, and ``fast-05`` is its layout.

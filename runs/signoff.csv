@@ -16,6 +16,24 @@ siarnaq_adr,setup_slack_ns,1.09023
 siarnaq_adr,synth_cells,20057
 siarnaq_adr,timed_endpoints,29554
 siarnaq_adr,wire_length_um,1.66937e+06
+siarnaq_adr-fast,bench_dropped_beats,0
+siarnaq_adr-fast,bench_ingest_msps,1000
+siarnaq_adr-fast,bench_selftest_cycles,10256
+siarnaq_adr-fast,bench_step_cycles,9
+siarnaq_adr-fast,bench_tile_cycles,1055
+siarnaq_adr-fast,cell_area_um2,517251
+siarnaq_adr-fast,core_area_um2,3.85387e+06
+siarnaq_adr-fast,die_area_um2,3.94191e+06
+siarnaq_adr-fast,excepted_endpoints,13416
+siarnaq_adr-fast,exceptions,15
+siarnaq_adr-fast,hold_slack_ns,0.085424
+siarnaq_adr-fast,max_delays_ns,8
+siarnaq_adr-fast,period_ns,8
+siarnaq_adr-fast,power_mw,46.3059
+siarnaq_adr-fast,setup_slack_ns,0.251934
+siarnaq_adr-fast,synth_cells,18130
+siarnaq_adr-fast,timed_endpoints,33319
+siarnaq_adr-fast,wire_length_um,1.83706e+06
 siarnaq_adr-lowpower,bench_dropped_beats,0
 siarnaq_adr-lowpower,bench_ingest_msps,920
 siarnaq_adr-lowpower,bench_selftest_cycles,10256

@@ -11,6 +11,7 @@ selftest=signoff/siarnaq_adr_selftest.toml
 tapeout=signoff/siarnaq_adr_tapeout.toml
 metalfix=signoff/siarnaq_adr_metalfix.toml
 lowpower=signoff/siarnaq_adr_lowpower.toml
+fast=signoff/siarnaq_adr_fast.toml
 placed=build/place/siarnaq_adr.placed
 
 # release 1.0, the frozen design
@@ -50,14 +51,22 @@ step metalfix-macros python3 scripts/check_macros.py build/metalfix/synth/siarna
 step metalfix-equivalence make metalfix-equiv METALFIX_EQUIV_NETLIST=build/metalfix/synth/siarnaq_adr.v
 step metalfix-early signoff run $metalfix --early build/metalfix/synth/siarnaq_adr.v --out build/signoff/ci-metalfix-early
 
-# release 2.0, the power patches on top of release 1.3's
+# Release 2.0, the power patches on top of release 1.3's. Release 3.0 regenerates every vector and
+# repeats its runs, so its vectors, function and four-state checks run in make signoff.
 step lowpower-sources make lowpower-src
-step lowpower-vectors make lowpower-cases-check
-step lowpower-function signoff run $lowpower --only lock,design,bench,coverage,mutants --out build/signoff/ci-lowpower
-step lowpower-four-state make lowpower-bench-four-state
 step lowpower-synthesis make lowpower-synth
 step lowpower-macros python3 scripts/check_macros.py build/lowpower/synth/siarnaq_adr.v
 step lowpower-equivalence make lowpower-equiv LOWPOWER_EQUIV_NETLIST=build/lowpower/synth/siarnaq_adr.v
 step lowpower-early signoff run $lowpower --early build/lowpower/synth/siarnaq_adr.v --out build/signoff/ci-lowpower-early
+
+# release 3.0, the 125 MHz speed grade on top of release 2.0's patches
+step fast-sources make fast-src
+step fast-vectors make fast-cases-check
+step fast-function signoff run $fast --only lock,design,bench,coverage,mutants --out build/signoff/ci-fast
+step fast-four-state make fast-bench-four-state
+step fast-synthesis make fast-synth
+step fast-macros python3 scripts/check_macros.py build/fast/synth/siarnaq_adr.v
+step fast-equivalence make fast-equiv FAST_EQUIV_NETLIST=build/fast/synth/siarnaq_adr.v
+step fast-early signoff run $fast --early build/fast/synth/siarnaq_adr.v --out build/signoff/ci-fast-early
 
 finish

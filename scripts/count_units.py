@@ -7,7 +7,7 @@ from collections import Counter
 
 UNIT = re.compile(r"^(g_engine\\?\[\d+\\?\]\.u_engine|u_[a-z_]+)\.")
 CLOCK = re.compile(r"^(clkbuf|clkload|clock_trunk|fabric_clock_root|sram_read_delay|clock_buffer)")
-REPAIR = re.compile(r"^(rebuffer|hold|fanout|remap|load_slew|input|output|split|wire|max_length)\d")
+REPAIR = re.compile(r"^(rebuffer|hold|fanout|remap|load_slew|input|output|split|wire|max_length|max_cap)\d")
 SKIPPED = re.compile(r"^(FILLER|TAP|PHY_)")
 
 

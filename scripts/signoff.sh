@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Full build and sign-off of the five releases
+# Full build and sign-off of the six releases
 
 set -u
 cd "$(dirname "$0")/.."
@@ -10,7 +10,35 @@ routed=build/route/siarnaq_adr
 eco=build/eco/layout/siarnaq_adr
 tapeout=build/tapeout/layout/siarnaq_adr
 metalfix=build/metalfix/layout/siarnaq_adr
-lowpower=build/lowpower/route/siarnaq_adr
+
+# the layout, sign-off and own checks of a release laid out again from synthesis, as
+# respin_steps NAME CONFIGURATION SIGNOFF_NAME
+respin_steps() {
+  local name=$1 config=$2 signed=$3
+  local result=build/$name/route/siarnaq_adr
+  step $name-layout make $name-layout $name-handoff
+  step $name-outline make $name-outline-check
+  step $name-sign-off signoff run $config ${SIGNOFF_ARGS:-}
+  step $name-power python3 scripts/power_units.py build/signoff/$signed/power/instances.tsv $result.v
+  step $name-equivalence make $name-equiv
+  step $name-scan-shift make $name-scan
+  step $name-reset-known make gate-reset GATE_NETLIST=$result.v GATE_DIR=build/$name/gatesim
+  step $name-clock make $name-clock-check
+  step $name-utilization make $name-floorplan-check
+  step $name-macros python3 scripts/check_macros.py $result.v
+  step $name-timing make $name-timing
+  step $name-raster-loop python3 scripts/check_raster_loop.py build/$name/route/reports/timing_func.rpt.raster_loop
+  step $name-exceptions make $name-exceptions-report
+  step $name-models make $name-models-check
+  step $name-abstract make $name-abstract-check
+  step $name-units python3 scripts/count_units.py build/$name/synth/units.rpt $result.def
+  step $name-spares make $name-spares-check
+  step $name-chains make $name-chains-check
+  step $name-revision make $name-revision-check
+  step $name-bench make $name-bench
+  step $name-two-engines make $name-bench-engines2
+  step $name-coverage make $name-coverage
+}
 
 # release 1.0, rebuilt from the frozen files
 step layout make gds handoff
@@ -96,27 +124,14 @@ step metalfix-coverage make metalfix-coverage
 step metalfix-vectors make metalfix-cases-check
 step metalfix-function signoff run signoff/siarnaq_adr_metalfix.toml --only lock,design,bench,coverage,mutants --out build/signoff/metalfix-function
 step metalfix-four-state make metalfix-bench-four-state
-step lowpower-layout make lowpower-layout lowpower-handoff
-step lowpower-outline make lowpower-outline-check
-step lowpower-sign-off signoff run signoff/siarnaq_adr_lowpower.toml ${SIGNOFF_ARGS:-}
-step lowpower-power python3 scripts/power_units.py build/signoff/siarnaq_adr-lowpower/power/instances.tsv $lowpower.v
-step lowpower-equivalence make lowpower-equiv
-step lowpower-scan-shift make lowpower-scan
-step lowpower-reset-known make gate-reset GATE_NETLIST=$lowpower.v GATE_DIR=build/lowpower/gatesim
-step lowpower-clock make lowpower-clock-check
-step lowpower-utilization make lowpower-floorplan-check
-step lowpower-macros python3 scripts/check_macros.py $lowpower.v
-step lowpower-timing make lowpower-timing
-step lowpower-raster-loop python3 scripts/check_raster_loop.py build/lowpower/route/reports/timing_func.rpt.raster_loop
-step lowpower-exceptions make lowpower-exceptions-report
-step lowpower-models make lowpower-models-check
-step lowpower-abstract make lowpower-abstract-check
-step lowpower-units python3 scripts/count_units.py build/lowpower/synth/units.rpt $lowpower.def
-step lowpower-spares make lowpower-spares-check
-step lowpower-chains make lowpower-chains-check
-step lowpower-revision make lowpower-revision-check
-step lowpower-bench make lowpower-bench
-step lowpower-two-engines make lowpower-bench-engines2
-step lowpower-coverage make lowpower-coverage
+respin_steps lowpower signoff/siarnaq_adr_lowpower.toml siarnaq_adr-lowpower
+
+# release 3.0, the 125 MHz speed grade laid out again from synthesis; the 2.0 runs that CI leaves to
+# the later release run here
+step lowpower-vectors make lowpower-cases-check
+step lowpower-function signoff run signoff/siarnaq_adr_lowpower.toml --only lock,design,bench,coverage,mutants --out build/signoff/lowpower-function
+step lowpower-four-state make lowpower-bench-four-state
+respin_steps fast signoff/siarnaq_adr_fast.toml siarnaq_adr-fast
+step fast-groups make fast-groups
 
 finish
