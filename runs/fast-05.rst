@@ -206,3 +206,25 @@ layout, the clock check at both corners: routed, the insertion delay is
 +0.132 ns at the slow corner and +0.059 ns at the fast one. The models check
 passed 144 items, and the abstract was placed and routed in a new top with
 241 of 241 pins reached.
+
+Decks on the GDS
+----------------
+
+The kit's DRC deck with its extra rules ran once on this GDS (``make
+fast-drc``, ``signoff/siarnaq_adr_fast_drc.toml``), and the deck with its
+density rules on a copy filled by ``scripts/fill_gds.py`` (``make
+fast-fill-check``), while other runs shared the machine::
+
+    fast-drc   PASS  drc  3 of 3 items passed, 4199 s
+               deck: ran 862 KLayout rules, 0 markers
+    fast-fill  PASS  drc  3 of 3 items passed, 2295 s
+               deck: ran 590 KLayout rules, density, 0 markers
+
+The fill took Activ to 6.7%, GatPoly to 4.0%, Metal1 to 15.1%, Metal5 to
+30.3%, TopMetal1 to 12.3% and TopMetal2 to 45.3% of the die in fill.
+
+Not done
+--------
+
+- The release run of ``make signoff`` over all six configurations.
+- The level-9 mutant survives (the README, section Open).
