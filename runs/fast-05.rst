@@ -228,3 +228,16 @@ Not done
 
 - The release run of ``make signoff`` over all six configurations.
 - The level-9 mutant survives (the README, section Open).
+
+The release 3.0 part of ``make signoff`` on a clean clone
+---------------------------------------------------------
+
+On a clean clone of commit 7f1bb79 with an empty ``build/`` and ``HOME``,
+``make fast-layout lowpower-layout`` rebuilt the release 3.0 DEF
+byte-identical to this run's and the release 2.0 DEF byte-identical to
+release 2.0's. The release 3.0 steps of ``scripts/signoff.sh`` (the function
+``respin_steps`` for release 3.0 and ``fast-groups``) then ran there with
+``SIGNOFF_ARGS=--release``: 23 of 23 steps passed in 38 min 40 s, and the
+sign-off gave ``SIGNOFF PASS siarnaq_adr-fast: 32 passed`` with the record
+of ``runs/signoff.csv`` compared (20 of 20 items). Releases 1.0 to 1.3 were
+not rebuilt in that tree, so this is not the release run.
