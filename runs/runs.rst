@@ -209,11 +209,13 @@ run is in the file named in the first column.
 
 The bench record ``metalfix-repro`` gives the runs that reproduced both
 defects of release 1.2. The hand-off records ``abstract-02`` and ``models-02``
-and the release records ``release-1.0`` to ``release-2.0`` stand beside these.
+and the release records ``release-1.0`` to ``release-3.0`` stand beside these.
 The release run of 1.1 (commit 0c75cb2) rebuilt both layouts with the figures
 of ``route-07`` and ``eco-01``, and the release run of 1.2 (commit 0016d98)
 rebuilt all three with those and the figures of ``tapeout-01``. The release
 run of 1.3 (commit df2fcc0) rebuilt all four, the last with the figures of
 ``metalfix-01``. The release run of 2.0 (commit c92bf96) rebuilt all five,
 the last with the figures of ``lowpower-03``. Runs ``fast-01`` to
-``fast-05`` lay out release 3.0, and ``fast-05`` is its layout.
+``fast-05`` lay out release 3.0, and ``fast-05`` is its layout. The release
+run of 3.0 (commit ec3a19c) rebuilt all six, the release 2.0 DEF
+byte-identical to ``lowpower-03``'s and the release 3.0 DEF to ``fast-05``'s.
