@@ -45,6 +45,8 @@ include flow/respin.mk
 include flow/lowpower.mk
 include fast/eco.mk
 include flow/fast.mk
+include fix/eco.mk
+include flow/fix.mk
 
 .PHONY: ci
 ci:

@@ -10,7 +10,7 @@ $(call RELEASE_SOURCES,LOWPOWER_,lowpower)
 # 0x20, so both stay in as listed misses. lowpower/registers makes their checks with 0x20. The
 # vectors of release 3.0, for another core period, are left out of the comparison.
 LOWPOWER_TEST ?= reset_start
-LOWPOWER_LATER_SUITES := period-8ns
+LOWPOWER_LATER_SUITES := period-8ns release-3.1
 LOWPOWER_COVERAGE_UNITS ?= adr_ahb_regs adr_revision_bit adr_selftest adr_selftest_port
 
 $(eval $(call RELEASE_BENCH_RULES,LOWPOWER,lowpower,2.0,$(LOWPOWER_DIR),$(LOWPOWER_SRC),\

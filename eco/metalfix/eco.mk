@@ -11,7 +11,7 @@ $(call RELEASE_SOURCES,METALFIX_,metalfix)
 # listed miss: it runs apart, and passes only by failing at those reads and nowhere else. The model
 # of release 1.3 cannot write the runs of release 2.0, nor the vectors of release 3.0.
 METALFIX_TEST ?= result_reset
-METALFIX_LATER_SUITES := lowpower period-8ns
+METALFIX_LATER_SUITES := lowpower period-8ns release-3.1
 
 $(eval $(call RELEASE_BENCH_RULES,METALFIX,metalfix,1.3,$(METALFIX_DIR),$(METALFIX_SRC),\
 	$(ECO_SUITE) $(TAPEOUT_SUITE) metalfix,$(TAPEOUT_SUITE)/registers:12))

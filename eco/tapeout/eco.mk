@@ -103,7 +103,7 @@ tapeout-bench-engines2: $(TAPEOUT_ENGINES2_FILES)
 
 # Regenerate every vector with the release 1.2 model, those of releases 1.0 and 1.1 included, and
 # compare. The folders of later suites, which this model cannot write, are named and left out.
-TAPEOUT_LATER_SUITES := metalfix lowpower period-8ns
+TAPEOUT_LATER_SUITES := metalfix lowpower period-8ns release-3.1
 
 tapeout-cases-check: $(TAPEOUT_SRC)/applied
 	@set -e; \
