@@ -72,5 +72,5 @@ to = ["u_cdc.fabric_snapshot"]
 reason = "the status snapshot stands still while its request is high and is copied under the synchronized request"
 
 [[retimed]]
-registers = ["u_readout.*"]
+registers = ["u_readout.fifo_last", "u_readout.rl_last"]
 reason = "synthesis rebuilt the FIFO's last flags and the link's last flag with conditions that hold from reset on (a tile's last word always lands in the FIFO's last entry); the equivalence check proves the netlist equal to the RTL from reset"

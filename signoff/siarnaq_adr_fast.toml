@@ -90,10 +90,6 @@ from = ["u_pyramid.u_mem*.u_selftest.march_fail", "g_engine*.u_engine.u_bank*.u_
 to = ["u_regs.result_fail", "u_regs.hrdata"]
 reason = "the fail flags stand still from the end of the march until the next one starts, a core reset included since they have no reset, and the fabric copies them, and a read in that cycle returns them, only on a rise of the synchronized done, which the sequencer sets after the last compare"
 
-[[retimed]]
-registers = ["u_readout.*"]
-reason = "synthesis rebuilt the FIFO's last flags and the link's last flag with conditions that hold from reset on (a tile's last word always lands in the FIFO's last entry); the equivalence check proves the netlist equal to the RTL from reset"
-
 # the self-test's duration, from the bench's FIGURE selftest_cycles
 [[goal]]
 figure = "bench_selftest_cycles"

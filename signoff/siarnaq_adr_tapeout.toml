@@ -92,7 +92,7 @@ to = ["u_regs.result_fail", "u_regs.hrdata"]
 reason = "the fail flags stand still from the end of the march until the next one starts, and the fabric copies them, and a read in that cycle returns them, only on a rise of the synchronized done, which the sequencer sets after the last compare"
 
 [[retimed]]
-registers = ["u_readout.*"]
+registers = ["u_readout.fifo_last", "u_readout.rl_last"]
 reason = "synthesis rebuilt the FIFO's last flags and the link's last flag with conditions that hold from reset on (a tile's last word always lands in the FIFO's last entry); the equivalence check proves the netlist equal to the RTL from reset"
 
 # the self-test's duration, from the bench's FIGURE selftest_cycles
