@@ -46,6 +46,7 @@ include flow/lowpower.mk
 include fast/eco.mk
 include flow/fast.mk
 include fix/eco.mk
+include fix/cdc.mk
 include flow/fix.mk
 
 .PHONY: ci

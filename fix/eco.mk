@@ -9,7 +9,7 @@ $(call RELEASE_SOURCES,FIX_,fix)
 # on vectors that the release 3.1 model writes into their own folder
 FIX_CASES := tests/cases/release-3.1
 FIX_PERIOD_NS := 8.0
-FIX_TEST ?= registers
+FIX_TEST ?= mends
 FIX_COVERAGE_UNITS ?= adr_ahb_regs adr_revision_bit adr_selftest adr_selftest_port
 
 $(eval $(call RELEASE_BENCH_RULES,FIX,fix,3.1,$(FIX_DIR),$(FIX_SRC),\
