@@ -15,8 +15,8 @@ FAST_SCAN_ORDER := gates
 FAST_REVISION ?= 0x30
 # the outline, ports and pins that release 3.0 keeps: those of release 2.0
 FAST_OUTLINE_START ?= $(LOWPOWER_RESULT).def
-# the README's picture
-FAST_PICTURE := routed.png
+# Release 3.1 takes the README's picture, routed.png.
+FAST_PICTURE := routed-3.0.png
 
 # Every SRAM clock leads its read and compare registers by 0.05 ns at least, at both corners.
 FAST_SRAM_MIN_LEAD := 0.05

@@ -12,6 +12,7 @@ tapeout=signoff/siarnaq_adr_tapeout.toml
 metalfix=signoff/siarnaq_adr_metalfix.toml
 lowpower=signoff/siarnaq_adr_lowpower.toml
 fast=signoff/siarnaq_adr_fast.toml
+fix=signoff/siarnaq_adr_fix.toml
 placed=build/place/siarnaq_adr.placed
 
 # release 1.0, the frozen design
@@ -59,14 +60,22 @@ step lowpower-macros python3 scripts/check_macros.py build/lowpower/synth/siarna
 step lowpower-equivalence make lowpower-equiv LOWPOWER_EQUIV_NETLIST=build/lowpower/synth/siarnaq_adr.v
 step lowpower-early signoff run $lowpower --early build/lowpower/synth/siarnaq_adr.v --out build/signoff/ci-lowpower-early
 
-# release 3.0, the 125 MHz speed grade on top of release 2.0's patches
+# Release 3.0, the 125 MHz speed grade on top of release 2.0's patches. Release 3.1 regenerates every
+# vector and repeats its runs, so its vectors, function and four-state checks run in make signoff.
 step fast-sources make fast-src
-step fast-vectors make fast-cases-check
-step fast-function signoff run $fast --only lock,design,bench,coverage,mutants --out build/signoff/ci-fast
-step fast-four-state make fast-bench-four-state
 step fast-synthesis make fast-synth
 step fast-macros python3 scripts/check_macros.py build/fast/synth/siarnaq_adr.v
 step fast-equivalence make fast-equiv FAST_EQUIV_NETLIST=build/fast/synth/siarnaq_adr.v
 step fast-early signoff run $fast --early build/fast/synth/siarnaq_adr.v --out build/signoff/ci-fast-early
+
+# release 3.1, the mends of release 3.0's defects on top of its patches
+step fix-sources make fix-src
+step fix-vectors make fix-cases-check
+step fix-function signoff run $fix --only lock,design,bench,coverage,mutants --out build/signoff/ci-fix
+step fix-four-state make fix-bench-four-state
+step fix-synthesis make fix-synth
+step fix-macros python3 scripts/check_macros.py build/fix/synth/siarnaq_adr.v
+step fix-equivalence make fix-equiv FIX_EQUIV_NETLIST=build/fix/synth/siarnaq_adr.v
+step fix-early signoff run $fix --early build/fix/synth/siarnaq_adr.v --out build/signoff/ci-fix-early
 
 finish

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Full build and sign-off of the six releases
+# Full build and sign-off of the seven releases
 
 set -u
 cd "$(dirname "$0")/.."
@@ -133,5 +133,13 @@ step lowpower-function signoff run signoff/siarnaq_adr_lowpower.toml --only lock
 step lowpower-four-state make lowpower-bench-four-state
 respin_steps fast signoff/siarnaq_adr_fast.toml siarnaq_adr-fast
 step fast-groups make fast-groups
+
+# release 3.1, release 3.0 with its defects mended, laid out again from synthesis; the 3.0 runs that
+# CI leaves to the later release run here
+step fast-vectors make fast-cases-check
+step fast-function signoff run signoff/siarnaq_adr_fast.toml --only lock,design,bench,coverage,mutants --out build/signoff/fast-function
+step fast-four-state make fast-bench-four-state
+respin_steps fix signoff/siarnaq_adr_fix.toml siarnaq_adr-fix
+step fix-groups make fix-groups
 
 finish
