@@ -73,6 +73,7 @@ step fix-sources make fix-src
 step fix-vectors make fix-cases-check
 step fix-function signoff run $fix --only lock,design,bench,coverage,mutants --out build/signoff/ci-fix
 step fix-four-state make fix-bench-four-state
+step fix-crossing-benches make fix-cdc
 step fix-synthesis make fix-synth
 step fix-macros python3 scripts/check_macros.py build/fix/synth/siarnaq_adr.v
 step fix-equivalence make fix-equiv FIX_EQUIV_NETLIST=build/fix/synth/siarnaq_adr.v

@@ -141,5 +141,6 @@ step fast-function signoff run signoff/siarnaq_adr_fast.toml --only lock,design,
 step fast-four-state make fast-bench-four-state
 respin_steps fix signoff/siarnaq_adr_fix.toml siarnaq_adr-fix
 step fix-groups make fix-groups
+step fix-crossing-benches make fix-cdc
 
 finish
