@@ -206,6 +206,45 @@ run is in the file named in the first column.
      - 0
      - 0
      - 3.942, 52.5%
+   * - ``fix-01.rst``
+     - f511ee4, with the crossing bound from the clock ``fabric_clk``
+     - routed, not signed off; ``test_mode`` to the core registers' clears
+     - -2.876 (after global routing)
+     - -13,224
+     - not timed
+     - 0
+     - not checked
+     - 3.942, not checked
+   * - ``fix-02.rst``
+     - f511ee4
+     - GDS, SIGNOFF PASS of ``siarnaq_adr-fix`` at 47.81 mW; ``u_mem0``'s
+       byte mask toggling
+     - +0.197
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 3.942, 52.8%
+   * - ``fix-03.rst``
+     - e577e59
+     - GDS, SIGNOFF PASS at 47.35 mW; own clock check FAIL (one SRAM lead
+       +0.049 ns at the fast corner)
+     - +0.186
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 3.942, 52.9%
+   * - ``fix-04.rst``
+     - 4d41ceb
+     - GDS, SIGNOFF PASS of ``siarnaq_adr-fix`` at 47.34 mW, own checks
+       PASS; 960 hold buffers
+     - +0.187
+     - 0
+     - +0.057
+     - 0
+     - 0
+     - 3.942, 52.8%
 
 The bench record ``metalfix-repro`` gives the runs that reproduced both
 defects of release 1.2. The hand-off records ``abstract-02`` and ``models-02``
@@ -219,3 +258,7 @@ the last with the figures of ``lowpower-03``. Runs ``fast-01`` to
 ``fast-05`` lay out release 3.0, and ``fast-05`` is its layout. The release
 run of 3.0 (commit ec3a19c) rebuilt all six, the release 2.0 DEF
 byte-identical to ``lowpower-03``'s and the release 3.0 DEF to ``fast-05``'s.
+Runs ``fix-01`` to ``fix-04`` lay out release 3.1, and ``fix-04`` is its
+layout. The record ``retimed-01`` gives the registers that synthesis moved in
+each release, from partial runs of the sign-off's ``equiv`` and ``rtl``
+checks.
