@@ -42,11 +42,16 @@ a flow run that covers it. Bench runs are named by their ``+test=`` argument.
        core on defaults while the fabric read back the programmed values. A
        fabric reset during the copy tore it.
      - A four-phase handshake, low in both reset states. The fabric holds the
-       settings while the request is high, the core keeps its copy only if the
-       request is still high two cycles later, and the core asks for a load
-       when it leaves reset.
+       settings while the request is high, and a fabric reset clears them only
+       after the request. The core copies the settings at the edge at which it
+       sees the request, keeps the copy only if the request is still high two
+       cycles later, and asks for a load when it leaves reset. The fabric
+       registers reach the core within half the core period.
      - ``fabric_reset`` and ``core_reset``: each reset alone at each phase of
-       a load, then a render that shows the settings in force
+       a load, then a render that shows the settings in force;
+       ``make fix-cdc``: fabric resets swept in 10 ps steps across the copy
+       edge with the resets' arrival times modelled, and short core resets
+       swept against the status handshake
    * - R4
      - high
      - With a two-flop release, an AHB write in the first cycle after
@@ -106,10 +111,10 @@ a flow run that covers it. Bench runs are named by their ``+test=`` argument.
        with the trigger's phase, and persistence mixed both. At level 5 up to
        four columns were lost.
      - The end rounds up to one pair, which moves the record by less than one
-       column. Levels 5 to 11 write each pair as it completes, so a render at
-       those levels needs no beat after the record. Up to level 4 the read of
-       the last word waits for the word, at most 48 beats, and merges only the
-       record's pairs.
+       column. Levels 5 to 11 write each pair as it completes, and up to level
+       4 the word that holds the record's last pair is written under the mask
+       of its pairs as soon as that pair is out, so no render needs a beat
+       after the record. The read merges only the record's pairs.
      - ``record_phase``: one view at levels 3, 5 and 8 with triggers on a word
        boundary, one beat after it and inside a word, each tile checked
        against columns computed from the samples
@@ -118,12 +123,16 @@ a flow run that covers it. Bench runs are named by their ``+test=`` argument.
      - Only a column's first sample was tested against the record. With step
        32,768 and column 0 starting 8,192 samples before the record, column 0
        covered the whole record but was dropped, and the tile was blank.
-     - A column is dropped only when its whole interval misses the record.
-       Otherwise the interval is clipped to the record at both ends. The end
-       was already clipped, so no read waits for beats after the record.
+     - A column is dropped only when its whole interval misses the record, and
+       every column misses an empty record (``WINDOW`` 0). Otherwise the
+       interval is clipped to the record at both ends, and no read waits for
+       beats after the record at any level.
      - ``record_edges``: the blank-tile case, a finer column across the
        record's start, and columns across the record's end at levels 6, 9
-       and 11 with ``smp_valid`` stopped after the record's last beat
+       and 11 with ``smp_valid`` stopped after the record's last beat;
+       ``fix/mends``: records ending on each slot of a word at levels 0, 1
+       and 3 with ``smp_valid`` stopped after the record, and renders with
+       ``WINDOW`` 0
    * - R11
      - medium
      - The engine count was to be set by the synthesized cell count, taking
@@ -558,3 +567,83 @@ not check the recovery slack at 8.0 ns or the model's handshake at the 4:5
 ratio. Both were checked since: recovery in the sign-off's ``slack`` check (the
 ``asynchronous`` group's worst path at the slow corner, +3.125 ns in run
 ``fast-05``), and the handshake by every run of the bench at 8.0 ns.
+
+Defects of release 3.0
+----------------------
+
+Five defects of release 3.0, shared by every earlier release, were reached by
+no bench run. Release 3.1 mends each at its cause, and each has a run that
+fails on release 3.0 and passes on release 3.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 36 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - D1
+     - high
+     - At levels 0 to 4 the word that holds the record's last pair was
+       written only with its fourth pair. With ``STEP`` 20 samples (level 1),
+       a record ending at beat 9,298 and ``smp_valid`` low after beat 9,297,
+       the read of column 63 waited for pairs that never came, and the block
+       stayed in RENDERING with no tile on the link.
+     - The render level writes the word that holds the record's last pair
+       under the mask of its pairs as soon as that pair is out, its written
+       count counts pairs, and the read of the record's last word asks only
+       for the pairs up to the record's end.
+     - ``fix/mends``: records ending on every slot of a word at levels 0, 1
+       and 3 with ``smp_valid`` low after the record, beats that resume
+       later, and one end write a record
+   * - D2
+     - medium
+     - With ``WINDOW`` 0 the column that held the empty record's position
+       stayed inside, and its word walk went once round the whole ring, so
+       each frame took 2^20 beats.
+     - Every column is outside an empty record (``lo_rel = hi_rel``).
+     - ``fix/mends``: two frames at ``WINDOW`` 0, each tile the previous one
+       decayed, read out 68 cycles after the render starts
+   * - D3
+     - medium
+     - ``STEP_CYCLES`` came from one timer that each column step restarted.
+       When a render started before the previous record's measured span was
+       written, the older span took the new count and read 1 where 38 was
+       right.
+     - Two start timers, taken by the renders in turn, each span's engine
+       noted at its push, and each measured write matched to its own span.
+     - ``fix/mends``: a span queued across the next render's first steps,
+       two measured spans on one engine and two engines writing measured
+       spans at one edge, each read in ``TIMING``
+   * - D4
+     - high
+     - The settings registers cleared from the raw ``fabric_rst_n`` and the
+       launch through the reset synchronizer, with no bound between them,
+       and the core's commit saw the request only up to its copy edge. A
+       fabric reset 0.15 to 0.85 ns before the copy edge committed defaults
+       or a mixture of defaults and new settings, with ``LOADS`` counting a
+       load.
+     - The settings clear only once the launch has fallen, the candidate
+       follows the settings until the synchronized request rises, so the
+       last check samples the launch one core period after the copy, and
+       every path from a fabric register into the core is bounded by half the
+       core period.
+     - ``make fix-cdc``, settings: 38,928 runs of a load with ``fabric_rst_n``
+       falling from 20 ns before to 46 ns after the copy edge, the settings'
+       clears 0.1 and 0.5 ns and the crossing 0.9 ns after the pin, the
+       launch 0 to 7.9 ns late; 8,832 runs fail on release 3.0, none on 3.1
+   * - D5
+     - medium
+     - A core reset cleared the acknowledge synchronizer while the fabric's
+       acknowledge could still be high. After a pulse of 1 to 12 ns the
+       core loaded the snapshot again 1 to 3 ns before a fabric copy, which
+       could take bits of both loads.
+     - The core loads and requests the snapshot only from the sixth cycle
+       after it leaves reset, once any acknowledge of a request cut short has
+       reached its synchronizer.
+     - ``make fix-cdc``, snapshot: 52,804 runs with one ``core_rst_n`` pulse
+       of 1 to 50 ns at phases in 100 ps steps and the handshake's paths
+       delayed up to their bounds; 7,573 runs fail on release 3.0, none on
+       3.1

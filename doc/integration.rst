@@ -807,3 +807,32 @@ groups, ``spare_g00`` to ``spare_g80``, each with its spare clock gate, taken
 by a metal-only fix as the section Low-power respin describes. The ten
 ``march_fail`` flags still have no reset.
 
+
+Release 3.1
+-----------
+
+Release 3.1 takes the place of release 3.0 with its ports, pins, pin order,
+outline, clocks and port budgets unchanged, so the top takes it as it takes
+release 3.0. It mends five defects that every earlier release carries (see
+the README). What changes for the integrator:
+
+- Hold ``fabric_rst_n`` low for at least one ``fabric_clk`` period. During
+  a hand-over the settings registers clear only after the reset has cleared
+  the hand-over's launch inside the block.
+- After a core reset the first snapshot of the counters reaches the fabric
+  five core cycles later than in release 3.0, so ``BEATS`` and the other
+  read-only counters keep their last values for that much longer.
+- At levels 0 to 4 a render no longer needs beats after its record, so
+  stopping ``smp_valid`` after a single-shot capture still gives the tile.
+- The paths from the fabric registers into the core are bounded by half the
+  core period, 4.0 ns, in ``build/fix/handoff/func.sdc`` and ``shift.sdc``.
+  The bound of one period stays for the crossings from the core and from
+  the ports.
+
+At the workload the block takes 47.34 mW, 39.5 mA from the 1.2 V supply on
+average, with a static drop of 0.42 mV (0.03%). ``REVISION`` reads 0x31 from
+eight tie pairs. The chains hold seven ``core_clk`` chains of 594 or 595
+registers and the ``fabric_clk`` chain of 277, stitched gate by gate, so make
+the patterns from the release 3.1 netlist in the order of
+``build/fix/place/chains.txt``. Release 3.1 has 88 spare groups,
+``spare_g00`` to ``spare_g87``.

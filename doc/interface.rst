@@ -81,7 +81,8 @@ Ports
      - 1
      - fabric
      - south
-     - fabric reset, asserted asynchronously, released on a ``fabric_clk`` edge
+     - fabric reset, asserted asynchronously for at least one ``fabric_clk``
+       period, released on a ``fabric_clk`` edge
    * - ``ahb_hsel``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``,
        ``ahb_haddr[11:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready``
      - in
@@ -207,7 +208,8 @@ Registers
      - RW
      - 11:0
      - 2048
-     - record length in beats
+     - record length in beats; 0 gives an empty record, from which no column
+       gets a hit
    * - 0x018
      - ``ORIGIN``
      - RW
@@ -283,9 +285,10 @@ Registers
      - ``REVISION``
      - RO
      - 7:0
-     - 0x30
-     - release of the layout as two BCD digits (0x30 is release 3.0,
-       release 2.0 reads 0x20, release 1.3 0x13 and release 1.2 0x12)
+     - 0x31
+     - release of the layout as two BCD digits (0x31 is release 3.1,
+       release 3.0 reads 0x30, release 2.0 0x20, release 1.3 0x13 and release
+       1.2 0x12)
 
 Offsets 0x048 and 0x04C are not in the table and answer ERROR. ``REVISION``
 is held in tie cells, one tie-high and one tie-low cell for each bit, so a
@@ -302,6 +305,17 @@ register behaves as in release 2.0. At the faster clock a fabric write lands
 in a different core cycle, since four fabric cycles now span exactly five
 core cycles and not 4.6, so the handshakes and the self-test finish after
 other counts of core cycles than at 115 MHz.
+
+Release 3.1 is release 3.0 with five defects mended and sets 0x31 in its
+sources. Its ports, pins and clocks are those of release 3.0. A render at
+levels 0 to 4 no longer waits for beats after its record, ``WINDOW`` 0 gives
+an empty record, ``STEP_CYCLES`` counts each measured span from its own
+column step, a fabric reset during a hand-over leaves the previous or the new
+settings, and a short core reset never lets the fabric copy a snapshot while
+the core loads it. Runs whose renders end inside a word at levels 0 to 4 take
+different cycles than on release 3.0, and after a core reset the first
+snapshot arrives five core cycles later. Releases 1.0 to 3.0 carry all five
+defects.
 
 The clamp of ``STEP`` judges bits 25:0 of the write alone. Release 1.2 judged
 the whole word, so that a write with any of bits 31:26 set stored
@@ -563,15 +577,18 @@ Requests that meet
    * - A mapper read of a word not yet written
      - The read waits until the level's write count has passed the word.
    * - A mapper read of a word already rewritten
-     - The read goes ahead with the new data, and ``OVERRUN`` is set.
+     - The read goes ahead with the new data, and ``OVERRUN`` is set. A word
+       whose first pairs were replaced by the write of a record's last word
+       counts as rewritten.
    * - Several levels completing words in one cycle
      - Each holds its word. The finest level writes first, one level per cycle.
    * - A pair that holds the record's last beat
      - The record's end is rounded up to a pair of the render level, so the
-       pair is complete. From level 5 each pair is written as it completes,
-       so the render needs no beat after the record. Up to level 4 the
-       mapper's read of the word that holds the pair waits until the word is
-       written, at most 48 beats later, and merges only the record's pairs.
+       pair is complete. From level 5 each pair is written as it completes.
+       Up to level 4 the word that holds the pair is written as soon as the
+       pair is complete, under the mask of the pairs it holds, and written
+       whole once its last pair arrives. The render needs no beat after the
+       record and merges only the record's pairs.
    * - Two accesses to one raster word within two edges
      - The later access takes the earlier one's write data, so both hits count.
    * - Render, readout and clear on one engine
@@ -625,9 +642,10 @@ Requests that meet
        runs. ``SELFTEST`` reads 0 from the next cycle if the fabric has
        already seen the reset, and otherwise reads 1 for a few fabric cycles.
 
-Builder writes hold the first column of a render for at most 12 cycles in
+Builder writes hold the first column of a render for at most 13 cycles in
 all, because ``u_mem1`` is busy for at most 12 cycles in a row, once every
-2,048 beats. With the span queues empty, ``STEP_CYCLES`` is therefore at most
-21 for a first column of one read (9 without a write) and 23 for one of three
-reads, and the ``contention`` test measures 21 with the first read at the start
-of that stretch.
+2,048 beats, and the write of a record's last word can add one cycle to such
+a stretch. With the span queues empty, ``STEP_CYCLES`` is therefore at most
+22 for a first column of one read (9 without a write) and 24 for one of three
+reads, and the ``contention`` test measures 21 with the first read at the
+start of a stretch of 12.

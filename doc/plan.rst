@@ -160,8 +160,11 @@ the raster clear, returns the core's settings copies to their defaults, and
 makes the core ask for a fresh load (see `Settings crossing`_). The fabric
 side keeps its registers and reports the core as not ready.
 
-A fabric reset alone returns the fabric registers to their defaults. The core
-keeps running on its last committed settings.
+A fabric reset alone returns the fabric registers to their defaults. The
+settings registers follow once the reset has cleared the launch of a
+hand-over (see `Settings crossing`_), so ``fabric_rst_n`` must stay low for
+at least one ``fabric_clk`` period. The core keeps running on its last
+committed settings.
 
 Ingest
 ------
@@ -220,10 +223,12 @@ Each level is a ring that holds the most recent 2,048 beats.
      - 2
 
 For levels 0 to 9 word ``w`` holds pairs ``4w`` to ``4w+3``. Levels 0 to 4
-write whole words. Levels 5 to 11 write each pair alone under its slot's byte
-mask, into the word that holds it (word ``j >> 2`` up to level 9), so a render
-never waits at these levels for pairs after the one it needs. Slot 3 of word
-511 is never written.
+write whole words, and the render level among them also writes the word that
+holds the record's last pair as soon as that pair is out of the level (the end
+write below). Levels 5 to 11 write each pair alone under its slot's byte mask,
+into the word that holds it (word ``j >> 2`` up to level 9). A render
+therefore never waits for a beat after its record. Slot 3 of word 511 is
+never written.
 
 Timing of the builder, where ``X`` is the cycle in which a level-0 pair is at
 the ingest output:
@@ -243,15 +248,33 @@ the ingest output:
 - ``u_mem1`` arbiter: in every cycle in which some level is pending, the
   finest pending level writes and its pending flag clears at the end of the
   cycle. ``mem1_busy`` is high in every cycle in which some level is pending.
+- End write. During a render at level ``L`` of 0 to 4, from its first COL_A
+  cycle up to and including the cycle with ``mapper_done``, let ``p_end`` be
+  the record's last pair at ``L`` (see `Record`_), ``w_end = p_end >> 2`` and
+  ``s_end = p_end mod 4``. Let ``k`` be the number of pairs of its current
+  word that level ``L`` has output. Level ``L`` takes the end write in a cycle
+  in which its current word is ``w_end``, ``k > s_end``, its
+  ``written_pairs`` is at most ``p_end``, it does not output the word's fourth
+  pair, and, for ``L`` of 1 to 4, no level from 1 to ``L-1`` is pending at the
+  end of the cycle. In the next cycle the word's slots 0 to ``k-1`` are
+  written under their byte mask: level 0 into ``u_mem0``, with ``mem0_busy``
+  high, unless a beat with ``b mod 4 = 3`` completes the word in that cycle
+  and the word is written whole instead; levels 1 to 4 into ``u_mem1`` as the
+  level that the arbiter grants, with ``mem1_busy`` high. Outside an end
+  write the byte mask of ``u_mem0`` stays at the whole word.
 
 A level never completes a word or pair again before its pending one is
 written: level 1 completes a word every 8 beats and the arbiter serves it
 first, and the busiest pair level, level 5, completes one every 32 beats.
-``u_mem1`` takes about 0.3 writes per beat.
+``u_mem1`` takes about 0.3 writes per beat, and at most one end write a record.
 
 ``written_pairs`` counts, for each level, the pairs that have been written,
-modulo ``2^(20-k)``: 4 at each word write for levels 0 to 4, 1 at each write
-for levels 5 to 11. The count rises at the edge of the write. The
+modulo ``2^(20-k)``. At levels 0 to 4 a whole write of word ``w`` sets it to
+``4(w+1)``, and an end write of ``k`` slots of word ``w`` sets it to
+``4w + k``. The whole write that follows an end write rewrites those slots
+with the same pairs. At levels 5 to 11 it rises by 1 at each write. The count
+changes at the edge of the write, except that an end write counts at the edge
+before its write, when its macro is already busy for the next cycle. The
 pyramid shows the mapper the count of the level ``read_level``.
 
 Mapper reads. The mapper drives ``read_enable`` with ``read_select`` (0 for
@@ -366,10 +389,12 @@ less than one pair, which is at most one column because a column covers at
 least one pair, so the part of the record that is shown does not depend on the
 trigger's phase against the beat counter. Rounding to a word instead would
 move the record by up to four columns and could drop most of the pre-trigger
-part. From level 5 the last pair is written as it completes, so the render
-needs no beat after the record. Up to level 4 the word that holds the last
-pair is written only when its fourth pair is complete, at most 48 beats after
-the record, and the mapper's read waits for it.
+part. The record's last pair at the render level is
+``p_end = ((T + end_rel - 1) mod 2^20) >> L``, which the mapper registers at
+the end of SETUP3. From level 5 every pair is written as it completes, and up
+to level 4 the end write puts ``p_end`` into its word as soon as the level
+has output it, so no render needs a beat after its record. A ``WINDOW`` of 0
+gives an empty record (``lo_rel = hi_rel``), and every column is outside it.
 
 Zoom mapper
 -----------
@@ -382,8 +407,9 @@ Column positions are fixed point with 10 fraction bits and 38 bits in all
 
 Column ``c`` covers samples ``q(c)`` to ``max(q(c), q(c+1) - 1)``. It is
 outside the record, and gets no span, when that interval misses the record,
-that is when ``q(c) >= hi_rel``, or when ``q(c) < lo_rel`` and
-``q(c+1) <= lo_rel``. Otherwise the interval is clipped to the record, and the
+that is when ``q(c) >= hi_rel``, when ``q(c) < lo_rel`` and
+``q(c+1) <= lo_rel``, or when the record is empty (``lo_rel = hi_rel``).
+Otherwise the interval is clipped to the record, and the
 column covers samples ``b(c)`` to ``e(c)``::
 
     b(c)  = max(q(c), lo_rel)
@@ -399,13 +425,26 @@ unit is a word up to level 4, one or two for a column, and a pair from level
 with ``j0 <= j <= j1`` that the unit holds: the span's ``lo`` is the minimum
 of their minima and ``hi`` the maximum of their maxima.
 
-A read of unit ``w`` waits until the unit is written and the macro is free.
-With ``u = 4`` pairs per unit for levels 0 to 4 and ``u = 1`` above, and the
-level's ``written_pairs`` as ``wp``::
+A read of unit ``w`` waits until the pairs that the render needs from it are
+written and the macro is free. With the level's ``written_pairs`` as ``wp``
+and ``M = 2^(20-L)``::
 
-    d       = (wp - u*(w+1)) mod 2^(20-L)
-    present = d < 2^(19-L)
+    levels 0 to 4
+    need    = p_end + 1 if w = w_end, else 4*(w+1)
+    d       = (wp - 4*(w+1)) mod M
+    present = ((wp - need) mod M) < M/2
+    rewrite = (2048 >> L) - 3 <= d < M/2
+
+    levels 5 to 11
+    d       = (wp - (w+1)) mod M
+    present = d < M/2
     rewrite = present and d >= (2048 >> L)
+
+Up to level 4 the lower bound of ``rewrite`` lies three below ``2048 >> L``.
+An end write replaces the first slots of the word one ring below ``w_end``,
+which shares its address, so a later read of that word counts as a read of a
+rewritten word. A word written whole gives the same tests as a count in whole
+words.
 
 A read is granted in a cycle in which the unit is present and its macro is not
 busy. A granted read with ``rewrite`` sets the sticky ``overrun`` flag; the
@@ -427,7 +466,7 @@ The mapper's cycles. ``render_start`` is in cycle ``X``.
      - ``P(0)``, ``lo_rel``, ``hi_rel``
    * - SETUP3
      - ``X+3``
-     - ``P(1)``, column 0
+     - ``P(1)``, column 0, ``p_end``
    * - COL_A
      - 1
      - ``q``, ``e``, ``A0``, ``A1``, outside test; an outside column steps to
@@ -461,7 +500,13 @@ A span is pushed to engine ``c mod ENGINES`` with its local column
 flag for a full queue. The first span of each record carries ``span_measure``.
 ``step_cycles`` is the number of edges from that span's column step to the
 raster write of its first word (saturating at 255). It is updated at that
-write. With no contention it is 9: step (COL_A), COL_B, READ, WAIT1, WAIT2,
+write. Each measured span counts from its own step, also when the next
+record's render steps its columns before the span is written, and the mapper
+keeps two start timers for this, taken by the renders in turn: a measured
+span is written at most 66 edges after its push, and the render after next
+steps its first column at least 72 edges after that push. When two engines
+write measured spans at one edge, the higher engine's count is kept. With no
+contention it is 9: step (COL_A), COL_B, READ, WAIT1, WAIT2,
 DISPATCH, engine issue, access, and the write at the end of update.
 
 Column engine
@@ -557,20 +602,58 @@ acknowledge is low, the request rises. While the request is high, writes to
 the settings registers are held with wait states. When the acknowledge is seen
 high, the request falls and the ``LOAD`` bit clears. If the core's alive flag
 falls while the request is high, the request falls and ``LOAD`` stays set. The
-request reaches the core's synchronizer one fabric cycle after it rises: a
-settings write taken just before the request rose completes in that cycle, and
-the copy must not see it change. A ``LOAD`` written during a hand-over is kept
-and starts the next one.
+launch, a copy of the request one fabric cycle later, is what reaches the
+core's synchronizer: a settings write taken just before the request rose
+completes in that cycle, and the copy must not see it change. A ``LOAD``
+written during a hand-over is kept and starts the next one.
 
-Core half: in a cycle in which the synchronized request is high and the core is
-not acknowledging, it copies the fabric settings into a candidate set. It keeps
-the candidate only if the synchronized request is still high in the two
-following cycles: it then commits (``staged`` is set from the candidate,
-``load_commit`` is high for one cycle, ``loads_done`` counts up, the
-load-wanted flag clears) and raises the acknowledge. It lowers the acknowledge
-when the request is seen low. A fabric reset during the copy therefore leaves
-the previous staged set in force. The alive and load-wanted flags rise in the
-first cycle after a core reset, so the core asks for a fresh load.
+The settings registers are cleared by ``fabric_rst_n`` held off by the launch,
+so a fabric reset clears them only once it has cleared the launch. With
+``test_mode`` high their clear is ``fabric_rst_n`` alone. No settings write
+completes while the launch is high, so the registers' clock gate is closed
+whenever their clear is held off.
+
+Core half: while the synchronized request is low, the candidate set takes the
+fabric settings at every edge. If the synchronized request is first high in
+cycle ``c``, the candidate holds the settings as they stood at edge ``c``. If
+the core is not acknowledging, the check starts in cycle ``c``, and the core
+keeps the candidate only if the synchronized request is still high in cycles
+``c+1`` and ``c+2``. It then commits at edge ``c+3`` (``staged`` is set from
+the candidate, ``load_commit`` is high in cycle ``c+3``, ``loads_done`` counts
+up, the load-wanted flag clears) and raises the acknowledge at the same edge.
+It lowers the acknowledge when the request is seen low. The alive and
+load-wanted flags rise in the first cycle after a core reset, so the core asks
+for a fresh load.
+
+The commit rests on the first synchronizer stage's sample at edge ``c+1``, one
+core period after the copy. Every path from a ``fabric_clk`` register to
+``core_clk`` is bounded by half the core period, 4.0 ns, and both races of
+the crossing are judged against that bound:
+
+- A normal load. The last settings write lands at the fabric edge at which the
+  launch rises, and the copy comes at least one core period after the launch
+  can first reach the first stage. The settings reach the candidate within
+  4.0 ns, which leaves 4.0 ns for setup and the skew of both trees, the clock
+  gates of the settings registers and of the candidate included.
+- A fabric reset during a hand-over. A setting changes only after the launch
+  has fallen. If a changed setting reached the candidate before edge ``c``,
+  the falling launch reaches the first stage within 4.1 ns after it (the
+  clear-to-output of a flip-flop is about 0.1 ns slower than its
+  clock-to-output), which is about 3 ns before edge ``c+1`` after setup and
+  skew. The check then fails, the core keeps its previous settings and
+  ``loads_done`` does not count.
+- If the launch falls so late that the first stage goes metastable at edge
+  ``c+1``, every setting was still whole at edge ``c``. The stage has a full
+  core period to settle, and the core then either commits the new settings,
+  counted in ``loads_done``, or keeps the previous ones.
+
+A copy that a clearing setting leaves metastable at edge ``c`` is never
+committed, by the second case. While the synchronized request is low, a
+settings write may leave a candidate flip-flop metastable for one cycle, but
+only the copy of edge ``c`` is ever committed, and the settings stand still
+around that edge by the first case. The candidate's 96 registers clock in
+every cycle while no hand-over runs, which costs 0.94 mW at the workload (see
+`Release 3.1`_).
 
 A load takes effect at the next entry to ARMED.
 
@@ -580,12 +663,53 @@ Status crossing
 The core's counters (``beat_count``, ``records_done``, ``triggers_ignored``,
 ``render_cycles``, ``step_cycles``, ``loads_done``) and the ``overrun`` flag
 cross as a snapshot under a second four-phase handshake that runs
-continuously. The core loads the snapshot and raises its request. The fabric
-copies the snapshot when it sees the request and acknowledges. A snapshot is
-at most a few tens of core cycles old. The beat count changes in every core
-cycle, faster than the fabric samples, so Gray code alone would not give a
-coherent value. The state bits (core ready, armed, rendering, readout) cross
-through two-flop synchronizers.
+continuously. In a cycle in which its request and the synchronized
+acknowledge are low, the core loads the snapshot and raises the request at
+the same edge. It drops the request when it sees the acknowledge, and loads
+again only once it sees the acknowledge low, so the snapshot stands still from
+the rise of the request until the fabric has acknowledged it. The fabric
+copies the snapshot at the edge after it first sees the request, acknowledges,
+and drops the acknowledge when it sees the request low. A snapshot is at most
+a few tens of core cycles old. The beat count changes in every core cycle,
+faster than the fabric samples, so Gray code alone would not give a coherent
+value. The snapshot has no reset, so a copy that the fabric takes as the core
+enters reset still sees the last values.
+
+A core reset, or the self-test's hold, clears the request and the core's
+acknowledge synchronizer. The fabric may still hold its acknowledge of the
+last snapshot, or may still copy and acknowledge a request that the reset cut
+short. The core therefore loads and requests again only from the sixth cycle
+after it leaves reset, and only once it sees the acknowledge low. If
+``core_rst_n`` rises in cycle ``n``, the first load is at edge ``n+9`` at the
+earliest, decided on the first synchronizer stage's sample at edge ``n+7``.
+The wait covers the latest acknowledge that a request cut short can bring:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Bound
+   * - Reset synchronizer clear to the request's fall: clear-to-output, reset
+       tree within its recovery check, clear-to-output
+     - 8.5 ns
+   * - Request to the fabric's first stage, ``core_clk`` to ``fabric_clk``
+     - 8.1 ns
+   * - Last copy, two fabric edges later
+     - 20.0 ns
+   * - Acknowledge to the core's first stage, ``fabric_clk`` to ``core_clk``,
+       with setup
+     - 4.3 ns
+   * - Total
+     - 40.9 ns
+
+The reset synchronizer clears before ``core_rst_n`` rises, so edge ``n+7``
+comes more than 48 ns after that clear, 7 ns after the latest such
+acknowledge. An acknowledge that is still high then falls only after the
+fabric has seen the request low, and the core waits for it. The core
+therefore never loads the snapshot while the fabric copies it.
+
+The state bits (core ready, armed, rendering, readout) cross through two-flop
+synchronizers.
 
 Overrun limit
 -------------
@@ -2079,3 +2203,72 @@ order and outline. The goals are ``period_ns`` at most 8.0,
 and combinational power are recorded. The twelve runs are those of release
 2.0 on the vectors for 8.0 ns, with ``fast/registers`` in the place of
 ``lowpower/registers``.
+
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 with five defects of its RTL mended: the end
+write of the record's last word (see `Pyramid`_ and `Record`_), the empty
+record and the step timer per measured span (see `Zoom mapper`_), and the
+two reset races of the crossing (see `Settings crossing`_ and `Status
+crossing`_). Its sources are those of release 3.0 with the patch pair in
+``fix/``, and ``REVISION`` is 0x31. The RTL patch also bounds the paths from
+the fabric registers into the core by half the core period in the build copy
+of both modes' constraints, and keeps the bound of one period for the ports
+timed against ``fabric_clk`` (``scan_en``, ``test_mode``), whose paths reach
+every core register's clear through the reset multiplexer.
+
+The layout takes the stages and settings of release 3.0 through the same
+template (``flow/fix.mk``), in the outline, ports, pins and pin order of
+release 3.0. The one other setting is the tree's SRAM lead of 0.12 ns, since
+0.1 ns left one macro 1 ps short of the least lead of 0.05 ns at the fast
+corner (run ``fix-03``).
+
+Power
+~~~~~
+
+``scripts/power_units.py`` on the sign-off of run ``fix-04`` gives 47.34 mW
+at the workload, 2.7 mW under the goal. By kind, in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Release 3.0 (``fast-05``)
+     - Release 3.1 (``fix-04``)
+   * - Registers
+     - 5.768
+     - 6.356
+   * - Clock buffers
+     - 6.079
+     - 6.683
+   * - Clock gates
+     - 0.476
+     - 0.495
+   * - Macros
+     - 32.491
+     - 32.351
+   * - Logic
+     - 1.491
+     - 1.459
+   * - Total
+     - 46.306
+     - 47.343
+
+``u_cdc`` rises from 0.636 to 1.608 mW, because the candidate's 96 registers
+clock in every cycle while no hand-over runs. The mapper rises from 0.748 to
+0.832 mW with its second step timer and the end write's logic. The level-0
+macro's byte mask stays at the whole word outside an end write, so the
+macros draw what they drew in release 3.0.
+
+Sign-off
+~~~~~~~~
+
+``signoff/siarnaq_adr_fix.toml`` (``siarnaq_adr-fix``) has the goals of
+release 3.0. Its ``[frozen]`` table starts from the release 3.0 DEF that make
+rebuilds and keeps ports, pins, pin order and outline. The crossing reasons
+of the settings and the snapshot state the mended handshakes, and no
+register is listed as retimed, since synthesis keeps every register of the
+RTL. The twelve runs are those of release 3.0 on the vectors of release 3.1,
+with ``fix/mends`` in the place of ``stalls``. ``make fix-cdc`` runs the two
+crossing benches in ``make signoff`` and CI.
