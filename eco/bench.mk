@@ -244,3 +244,28 @@ $(2)-coverage: $$($(1)_COVERAGE_BINARY)
 		|| status=1; \
 	test $$$$status -eq 0 || { echo "a coverage run or the report failed"; exit 1; }
 endef
+
+# $(call RELEASE_CASES,TARGET,SOURCES,RELEASE,CASES) gives TARGET, which writes the vectors of a
+# release with its model into CASES, four cases at a time, and puts them in place only once every
+# case is written
+define RELEASE_CASES_RULES
+.PHONY: $(1)
+
+$(1): $(2)/applied
+	@set -e -o pipefail; \
+	scratch=$$$$(mktemp -d); \
+	trap 'rm -rf "$$$$scratch"' EXIT; \
+	names=$$$$(cd $(2)/model && $$(PYTHON) -B -c 'import cases; print(" ".join(cases.CASES))'); \
+	echo "writing $$$$(echo $$$$names | wc -w) cases with the release $(3) model"; \
+	mkdir -p "$$$$scratch/logs"; \
+	echo $$$$names | tr ' ' '\n' | xargs -P $$(ECO_JOBS) -I {} sh -c \
+		'log="$$$$1/logs/$$$$(echo "$$$$0" | tr / -).log"; \
+		 $$(PYTHON) -B $(2)/model/cases.py --out "$$$$1/cases" "$$$$0" > "$$$$log" 2>&1 \
+		 || { tail -n 20 "$$$$log"; echo "case $$$$0 failed"; exit 255; }; \
+		 grep -h " wrote " "$$$$log"' {} "$$$$scratch"; \
+	rm -rf $(4); \
+	cp -r "$$$$scratch/cases" $(4); \
+	echo "$(4) written"
+endef
+
+RELEASE_CASES = $(eval $(call RELEASE_CASES_RULES,$(1),$(2),$(3),$(4)))

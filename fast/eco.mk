@@ -19,22 +19,4 @@ FAST_COVERAGE_UNITS ?= adr_ahb_regs adr_revision_bit adr_selftest adr_selftest_p
 $(eval $(call RELEASE_BENCH_RULES,FAST,fast,3.0,$(FAST_DIR),$(FAST_SRC),\
 	$(ECO_SUITE) $(TAPEOUT_SUITE) $(METALFIX_SUITE) $(LOWPOWER_SUITE) fast,,$(FAST_CASES),$(FAST_PERIOD_NS)))
 
-.PHONY: fast-cases
-
-# Write the vectors of release 3.0 with its model, four cases at a time, and put them in place
-# only once every case is written
-fast-cases: $(FAST_SRC)/applied
-	@set -e -o pipefail; \
-	scratch=$$(mktemp -d); \
-	trap 'rm -rf "$$scratch"' EXIT; \
-	names=$$(cd $(FAST_SRC)/model && $(PYTHON) -B -c 'import cases; print(" ".join(cases.CASES))'); \
-	echo "writing $$(echo $$names | wc -w) cases with the release 3.0 model"; \
-	mkdir -p "$$scratch/logs"; \
-	echo $$names | tr ' ' '\n' | xargs -P $(ECO_JOBS) -I {} sh -c \
-		'log="$$1/logs/$$(echo "$$0" | tr / -).log"; \
-		 $(PYTHON) -B $(FAST_SRC)/model/cases.py --out "$$1/cases" "$$0" > "$$log" 2>&1 \
-		 || { tail -n 20 "$$log"; echo "case $$0 failed"; exit 255; }; \
-		 grep -h " wrote " "$$log"' {} "$$scratch"; \
-	rm -rf $(FAST_CASES); \
-	cp -r "$$scratch/cases" $(FAST_CASES); \
-	echo "$(FAST_CASES) written"
+$(call RELEASE_CASES,fast-cases,$(FAST_SRC),3.0,$(FAST_CASES))
