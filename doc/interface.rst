@@ -130,8 +130,9 @@ a column. Byte ``i`` of word ``j`` of a column is the count of row ``8j+i``
 (row 0 is sample value 0). A word moves at each rising edge of ``core_clk``
 at which ``rl_valid`` and ``rl_ready`` are both high. Once ``rl_valid`` is high
 it stays high, with ``rl_data`` and ``rl_last`` unchanged, until the word moves.
-``rl_last`` is high with the tile's word 2,047 only. ``rl_valid`` is low during
-a core reset.
+``rl_last`` is high with the tile's word 2,047 only. ``rl_data`` and
+``rl_last`` are defined only while ``rl_valid`` is high. ``rl_valid`` is low
+during a core reset.
 
 A count is the number of records of the frame whose span at that column
 covered that row, plus what remained of the count after the previous readout
@@ -147,17 +148,19 @@ edge of ``fabric_clk`` with ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready``
 high.
 
 - A read of a register returns its value in the data phase with no wait state.
-  A read right after a write to the same register returns the written value.
+  A read right after a write to the same register returns the value that the
+  write stored.
 - A write takes ``ahb_hwdata`` in the data phase. A write to a settings
   register (``POST`` to ``PERSIST``) while a load is being handed over
   (``STATUS.LOAD_BUSY``) is held with ``ahb_hreadyout`` low until the hand-over
-  ends, at most about ten fabric cycles while the core is running. Other writes
+  ends, at most eight fabric cycles while the core is running. Other writes
   and all reads have no wait state.
 - A transfer with ``ahb_hsize`` other than 2 (word), an address with
   ``ahb_haddr[1:0]`` not zero, or an offset that is not in the register table
   gets the two-cycle ERROR response: ``ahb_hreadyout`` low and ``ahb_hresp``
-  high for one cycle, then both high for one cycle. Such a write changes
-  nothing. ``ahb_hrdata`` is zero in every data phase but that of a good read.
+  high for one cycle, then both high for one cycle. A transfer that gets ERROR
+  gets it at once, during a hand-over too. Such a write changes nothing.
+  ``ahb_hrdata`` is zero in every data phase but that of a good read.
 - A write to a read-only register is ignored, with an OKAY response.
 - While ``fabric_rst_n`` is low, ``ahb_hreadyout`` is high, ``ahb_hresp`` low
   and ``ahb_hrdata`` zero, and no transfer is taken. The slave takes a transfer
@@ -362,10 +365,11 @@ Running a test
    the march. This takes 10,240 core cycles, 89 us at 115 MHz and 82 us at
    125 MHz.
 4. The core leaves the hold as it leaves a core reset. It clears the raster,
-   takes the settings that stand in the fabric registers, and arms after
-   2,048 beats.
-5. ``SELFTEST_RESULT.DONE`` rises and ``SELFTEST`` reads 0 within a few
-   fabric cycles of the end of the march. ``FAIL`` and ``MACRO_FAIL`` then
+   starts its counters (``BEATS``, ``RECORDS``, ``TIMING``, ``LOADS``) again
+   from 0, takes the settings that stand in the fabric registers, and arms
+   after 2,048 beats.
+5. ``SELFTEST_RESULT.DONE`` rises and ``SELFTEST`` reads 0 at most three
+   fabric cycles after the hold ends. ``FAIL`` and ``MACRO_FAIL`` then
    hold the result until the next write of ``START`` or a fabric reset.
 
 From the write of ``START`` to the first read that shows ``DONE`` takes at
@@ -463,8 +467,8 @@ self-test's registers hold:
 
 - every macro's ``A_BIST_EN`` (and ``B_BIST_EN`` on the raster macros) is low,
   so each macro takes its functional pins and the BIST pins are never used;
-- the core hold is low, so the engines, the pyramid and the raster link run as
-  without a self-test;
+- the core hold is low, so the core and its counters run on as without a
+  self-test;
 - the core reset synchronizers are bypassed, so ``core_rst_n`` resets every
   core register directly, except the ten fail flags, which have no reset
   (see Resets below).
@@ -473,9 +477,6 @@ A write of ``SELFTEST`` = 1 with ``test_mode`` high is still taken, and the
 sequencer runs its march, but no macro sees it. ``SELFTEST_RESULT`` is then
 meaningless. Run the self-test with ``test_mode`` low. Scan sees the design
 without the self-test, plus the self-test's registers in the chains.
-
-After the test the core's counters (``BEATS``, ``RECORDS``, ``TIMING``,
-``LOADS``) start again from 0, as after a core reset.
 
 Resets
 ~~~~~~
@@ -640,7 +641,8 @@ Requests that meet
    * - ``START`` written during a core reset
      - The request is withdrawn as in the reset table above, and no test
        runs. ``SELFTEST`` reads 0 from the next cycle if the fabric has
-       already seen the reset, and otherwise reads 1 for a few fabric cycles.
+       already seen the reset, and otherwise reads 1 for at most two fabric
+       cycles.
 
 Builder writes hold the first column of a render for at most 13 cycles in
 all, because ``u_mem1`` is busy for at most 12 cycles in a row, once every

@@ -652,8 +652,14 @@ committed, by the second case. While the synchronized request is low, a
 settings write may leave a candidate flip-flop metastable for one cycle, but
 only the copy of edge ``c`` is ever committed, and the settings stand still
 around that edge by the first case. The candidate's 96 registers clock in
-every cycle while no hand-over runs, which costs 0.94 mW at the workload (see
+every cycle while no hand-over runs, which costs 0.97 mW at the workload (see
 `Release 3.1`_).
+
+The request stays high for at most four fabric and five core cycles (80 ns at
+125 MHz, 83.5 ns at 115 MHz): one fabric cycle to launch it, up to two core
+cycles in its synchronizer, three to copy and commit, up to two fabric cycles
+in the acknowledge's synchronizer and one to drop the request. A held settings
+write therefore waits at most eight fabric cycles.
 
 A load takes effect at the next entry to ARMED.
 
@@ -709,7 +715,9 @@ fabric has seen the request low, and the core waits for it. The core
 therefore never loads the snapshot while the fabric copies it.
 
 The state bits (core ready, armed, rendering, readout) cross through two-flop
-synchronizers.
+synchronizers on the synchronized fabric reset. After ``fabric_rst_n`` rises,
+its synchronizer and theirs take four fabric edges, so a read taken at any of
+those edges returns them as 0.
 
 Overrun limit
 -------------
@@ -1001,6 +1009,14 @@ backgrounds, 10,240 in all. ``FINISH`` waits five cycles until the last
 read's compare has reached every fail flag, then sets ``done`` and drops the
 hold. The hold lasts 10,245 cycles, and ``done`` rises 10,246 cycles after
 the take.
+
+The fabric sees ``done``, ``taken`` and the sequencer's in-reset flag through a
+two-flop synchronizer, and ``SELFTEST`` and ``SELFTEST_RESULT`` read the values
+that the next edge will store. ``done`` rises at the edge that ends the hold
+and shows in the fabric at the second fabric edge after it, so a read taken at
+the third shows ``DONE`` and ``SELFTEST`` 0. The in-reset flag rises as soon
+as ``core_rst_n`` falls and shows at the second fabric edge after it, so a
+``START`` written during a core reset reads 1 for at most two fabric cycles.
 
 The sequencer's own registers and the request's synchronizer take the
 synchronized core reset, and every other core register takes that reset
