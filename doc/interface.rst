@@ -341,7 +341,8 @@ Unused bits read 0 and ignore writes. The settings registers (``POST`` to
 read-only registers from ``BEATS`` on show the core's values as a snapshot that
 is at most about 40 core cycles old, and 0 after a fabric reset until the next
 snapshot arrives. During a core reset they hold their last values and
-``CORE_READY`` is 0.
+``CORE_READY`` is 0. ``BEATS``, both halves of ``RECORDS`` and ``LOADS`` wrap
+to 0; ``RENDER_CYCLES`` and ``STEP_CYCLES`` saturate.
 
 Memory self-test
 ----------------
