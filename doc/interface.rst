@@ -341,8 +341,10 @@ Unused bits read 0 and ignore writes. The settings registers (``POST`` to
 read-only registers from ``BEATS`` on show the core's values as a snapshot that
 is at most about 40 core cycles old, and 0 after a fabric reset until the next
 snapshot arrives. During a core reset they hold their last values and
-``CORE_READY`` is 0. ``BEATS``, both halves of ``RECORDS`` and ``LOADS`` wrap
-to 0; ``RENDER_CYCLES`` and ``STEP_CYCLES`` saturate.
+``CORE_READY`` is 0. ``STATUS`` bits 3:0 read 0 for the first four fabric
+cycles after ``fabric_rst_n`` rises, until the reset synchronizer and the
+status synchronizers have caught up. ``BEATS``, both halves of ``RECORDS`` and
+``LOADS`` wrap to 0; ``RENDER_CYCLES`` and ``STEP_CYCLES`` saturate.
 
 Memory self-test
 ----------------
