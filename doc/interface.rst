@@ -339,12 +339,13 @@ the whole word, so that a write with any of bits 31:26 set stored
 Unused bits read 0 and ignore writes. The settings registers (``POST`` to
 ``PERSIST``) hold what you wrote, whether or not the core has taken it. The
 read-only registers from ``BEATS`` on show the core's values as a snapshot that
-is at most about 40 core cycles old, and 0 after a fabric reset until the next
-snapshot arrives. During a core reset they hold their last values and
-``CORE_READY`` is 0. ``STATUS`` bits 3:0 read 0 for the first four fabric
+is at most 19 core cycles old, and 0 after a fabric reset until the next
+snapshot arrives. Bits 3:0 of ``STATUS`` read 0 for the first four fabric
 cycles after ``fabric_rst_n`` rises, until the reset synchronizer and the
-status synchronizers have caught up. ``BEATS``, both halves of ``RECORDS`` and
-``LOADS`` wrap to 0; ``RENDER_CYCLES`` and ``STEP_CYCLES`` saturate.
+status synchronizers have caught up. During a core reset the registers from
+``BEATS`` on hold their last values and ``CORE_READY`` is 0. ``BEATS``, both
+halves of ``RECORDS`` and ``LOADS`` wrap to 0. ``RENDER_CYCLES`` and
+``STEP_CYCLES`` saturate.
 
 Memory self-test
 ----------------
@@ -564,8 +565,10 @@ empty. A render starts when the trigger beat reaches the
 record control, three cycles after the block sampled it, and reads while the
 builder goes on writing. With input at one beat per cycle, a render is free of
 overrun while the pre-trigger depth ``WINDOW - POST`` is at most 1,840 beats for
-steps of 128 samples or more. ``STATUS.OVERRUN`` reports a render that read a
-word the builder had already rewritten.
+steps of 128 samples or more at four engines. At two engines the limit is 1,019
+beats for steps of 128 samples or more and 2,027 beats for steps of 256 samples
+or more. ``STATUS.OVERRUN`` reports a render that read a word the builder had
+already rewritten.
 
 Requests that meet
 ------------------

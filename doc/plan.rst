@@ -70,8 +70,9 @@ Units
 64-column tile and eight raster macros, but two engines cannot meet the tile
 time: each engine then owns 32 columns and writes one word per cycle, so a
 tile of full-height spans takes at least 2,048 cycles against the bound of
-1,100 (the bench measures 2,066). The synthesized cell count therefore sizes
-the outline and never selects the engine count. Column ``c`` belongs to engine
+1,100 (``tile_cycles`` is 2,079 at the worst phase of the trigger against the
+builder). The synthesized cell count therefore sizes the outline and never
+selects the engine count. Column ``c`` belongs to engine
 ``c mod ENGINES`` as its local column ``c / ENGINES``.
 
 Size as built. The siarnaq-adr architecture, section Units, estimates
@@ -675,8 +676,12 @@ the same edge. It drops the request when it sees the acknowledge, and loads
 again only once it sees the acknowledge low, so the snapshot stands still from
 the rise of the request until the fabric has acknowledged it. The fabric
 copies the snapshot at the edge after it first sees the request, acknowledges,
-and drops the acknowledge when it sees the request low. A snapshot is at most
-a few tens of core cycles old. The beat count changes in every core cycle,
+and drops the acknowledge when it sees the request low. Each change of the
+request or the acknowledge passes a two-flop synchronizer and one more
+register, at most three cycles of the receiving clock, so the next snapshot
+replaces a copy at most nine fabric and six core cycles after the core loaded
+it. A read returns it at most one fabric cycle later, 148 ns at 125 MHz, so a
+snapshot is at most 19 core cycles old. The beat count changes in every core cycle,
 faster than the fabric samples, so Gray code alone would not give a coherent
 value. The snapshot has no reset, so a copy that the fabric takes as the core
 enters reset still sees the last values.
@@ -723,15 +728,28 @@ Overrun limit
 -------------
 
 The builder rewrites a beat's word 2,048 beats after it took the beat, so the
-render must read every word of the tile before that. The mapper reads column
-``c`` no later than about ``200 + 16c`` cycles after the trigger, even with full
-backlogs of full-height spans from the previous record (each engine one span
-in progress and two queued). At one beat per cycle, a render is therefore free
-of overrun when the oldest beat of each shown column is newer than
-``T - 1,840 + 16c``. For a tile whose columns cover 16 beats or more, this
-means a pre-trigger depth ``WINDOW - POST`` of at most 1,840 beats. The default
-settings (``WINDOW`` 2,048, ``POST`` 1,024) show the full record with 1,024
-beats before the trigger.
+render must read every word of the tile before that. At four engines the
+mapper reads column ``c`` no later than about ``200 + 16c`` cycles after the
+trigger, even with full backlogs of full-height spans from the previous record
+(each engine one span in progress and one queued). At one beat per cycle, a
+render is therefore free of overrun when the oldest beat of each shown column
+is newer than ``T - 1,840 + 16c``. For a tile whose columns cover 16 beats or
+more, this means a pre-trigger depth ``WINDOW - POST`` of at most 1,840 beats.
+The default settings (``WINDOW`` 2,048, ``POST`` 1,024) show the full record
+with 1,024 beats before the trigger.
+
+At two engines each engine owns 32 columns and a full-height span takes 64
+cycles, so with the same backlogs the mapper reads column ``c`` no later than
+``33 + 32c`` cycles after ``render_start``. Counting the time that the builder
+takes to complete the unit that holds a column's oldest beat, the model finds a
+render free of overrun at every trigger phase when that beat is newer than
+``T - 2,028 + 32c``. Columns of 32 beats or more (``STEP`` of 256 samples or
+more) therefore allow a pre-trigger depth of 2,027 beats. Columns of 16 beats
+fall behind the mapper by 16 beats a column, so at ``STEP`` 128 samples column
+63 limits the depth to 2,027 - 1,008 = 1,019 beats. The models of releases 3.0
+and 3.1 give the same limits: with every one of the 2,048 trigger phases at
+``POST`` 600, a depth of 1,020 overruns at 16 phases at ``STEP`` 128 samples and
+one of 2,028 at 32 phases at ``STEP`` 256 samples.
 
 Figures of the workload
 -----------------------
