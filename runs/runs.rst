@@ -248,7 +248,7 @@ run is in the file named in the first column.
 
 The bench record ``metalfix-repro`` gives the runs that reproduced both
 defects of release 1.2. The hand-off records ``abstract-02`` and ``models-02``
-and the release records ``release-1.0`` to ``release-3.0`` stand beside these.
+and the release records ``release-1.0`` to ``release-3.1`` stand beside these.
 The release run of 1.1 (commit 0c75cb2) rebuilt both layouts with the figures
 of ``route-07`` and ``eco-01``, and the release run of 1.2 (commit 0016d98)
 rebuilt all three with those and the figures of ``tapeout-01``. The release
@@ -259,6 +259,8 @@ the last with the figures of ``lowpower-03``. Runs ``fast-01`` to
 run of 3.0 (commit ec3a19c) rebuilt all six, the release 2.0 DEF
 byte-identical to ``lowpower-03``'s and the release 3.0 DEF to ``fast-05``'s.
 Runs ``fix-01`` to ``fix-04`` lay out release 3.1, and ``fix-04`` is its
-layout. The record ``retimed-01`` gives the registers that synthesis moved in
+layout. The release run of 3.1 (commit 91214af) rebuilt all seven, every DEF
+byte-identical to the release run of 3.0 and the release 3.1 DEF to
+``fix-04``'s. The record ``retimed-01`` gives the registers that synthesis moved in
 each release, from partial runs of the sign-off's ``equiv`` and ``rtl``
 checks.
