@@ -340,12 +340,13 @@ Unused bits read 0 and ignore writes. The settings registers (``POST`` to
 ``PERSIST``) hold what you wrote, whether or not the core has taken it. The
 read-only registers from ``BEATS`` on show the core's values as a snapshot that
 is at most 19 core cycles old, and 0 after a fabric reset until the next
-snapshot arrives. Bits 3:0 of ``STATUS`` read 0 for the first four fabric
-cycles after ``fabric_rst_n`` rises, until the reset synchronizer and the
-status synchronizers have caught up. During a core reset the registers from
-``BEATS`` on hold their last values and ``CORE_READY`` is 0. ``BEATS``, both
-halves of ``RECORDS`` and ``LOADS`` wrap to 0. ``RENDER_CYCLES`` and
-``STEP_CYCLES`` saturate.
+snapshot arrives. For the first 15 fabric cycles after ``fabric_rst_n``
+rises, that snapshot can date from before the reset. Bits 3:0 of
+``STATUS`` read 0 for the first four fabric cycles after ``fabric_rst_n``
+rises, until the reset synchronizer and the status synchronizers have caught
+up. During a core reset the registers from ``BEATS`` on hold their last
+values and ``CORE_READY`` is 0. ``BEATS``, both halves of ``RECORDS`` and
+``LOADS`` wrap to 0. ``RENDER_CYCLES`` and ``STEP_CYCLES`` saturate.
 
 Memory self-test
 ----------------

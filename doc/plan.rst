@@ -686,6 +686,22 @@ faster than the fabric samples, so Gray code alone would not give a coherent
 value. The snapshot has no reset, so a copy that the fabric takes as the core
 enters reset still sees the last values.
 
+A fabric reset clears the copy, the fabric's acknowledge and its request
+synchronizer, but the core's request can stand through it, because the core
+waits for an acknowledge that the reset cleared. The snapshot under that
+request was loaded before the reset or as it began, and it is the first that
+the fabric copies. Counting fabric edges from the first one after
+``fabric_rst_n`` rises, the synchronized reset releases at edge 2, the request
+synchronizer passes the standing request at edges 3 and 4, and the fabric
+copies at edge 5 and acknowledges. Three ``core_clk`` cycles (at most 26.1 ns
+at 115 MHz) fit in three ``fabric_clk`` periods with setup to spare, so the
+core drops its request in time for edge 8, the fabric drops its acknowledge at
+edge 10, the core loads a new snapshot and raises its request in time for edge
+13, and the fabric copies it at edge 15. A read returns the copy one fabric
+cycle later, so for the first 15 fabric cycles after the release a read can
+return a snapshot from before the reset, and from the 16th on the bound of 19
+core cycles holds.
+
 A core reset, or the self-test's hold, clears the request and the core's
 acknowledge synchronizer. The fabric may still hold its acknowledge of the
 last snapshot, or may still copy and acknowledge a request that the reset cut
