@@ -592,12 +592,14 @@ fails on release 3.0 and passes on release 3.1.
        the read of column 63 waited for pairs that never came, and the block
        stayed in RENDERING with no tile on the link.
      - The render level writes the word that holds the record's last pair
-       under the mask of its pairs as soon as that pair is out, its written
-       count counts pairs, and the read of the record's last word asks only
-       for the pairs up to the record's end.
+       under the mask of its pairs once that pair is out and the mapper waits
+       for that word, its written count counts pairs, and the read of the
+       record's last word asks only for the pairs up to the record's end.
      - ``fix/mends``: records ending on every slot of a word at levels 0, 1
        and 3 with ``smp_valid`` low after the record, beats that resume
-       later, and one end write a record
+       later, and one end write a record; two level-1 records ending in slot
+       0 whose first column meets the longest run of ``u_mem1`` writes, with
+       ``STEP_CYCLES`` 21 for one read and 22 for two
    * - D2
      - medium
      - With ``WINDOW`` 0 the column that held the empty record's position

@@ -829,10 +829,10 @@ the README). What changes for the integrator:
   The bound of one period stays for the crossings from the core and from
   the ports.
 
-At the workload the block takes 47.34 mW, 39.5 mA from the 1.2 V supply on
-average, with a static drop of 0.42 mV (0.03%). ``REVISION`` reads 0x31 from
+At the workload the block takes 47.56 mW, 39.6 mA from the 1.2 V supply on
+average, with a static drop of 0.65 mV (0.05%). ``REVISION`` reads 0x31 from
 eight tie pairs. The chains hold seven ``core_clk`` chains of 594 or 595
 registers and the ``fabric_clk`` chain of 277, stitched gate by gate, so make
 the patterns from the release 3.1 netlist in the order of
-``build/fix/place/chains.txt``. Release 3.1 has 88 spare groups,
-``spare_g00`` to ``spare_g87``.
+``build/fix/place/chains.txt``. Release 3.1 has 86 spare groups,
+``spare_g00`` to ``spare_g85``.

@@ -593,9 +593,9 @@ Requests that meet
    * - A pair that holds the record's last beat
      - The record's end is rounded up to a pair of the render level, so the
        pair is complete. From level 5 each pair is written as it completes.
-       Up to level 4 the word that holds the pair is written as soon as the
-       pair is complete, under the mask of the pairs it holds, and written
-       whole once its last pair arrives. The render needs no beat after the
+       Up to level 4 the word that holds the pair is written once the pair
+       is complete and a read of that word waits, under the mask of the pairs
+       it holds, and written whole once its last pair arrives. The render needs no beat after the
        record and merges only the record's pairs.
    * - Two accesses to one raster word within two edges
      - The later access takes the earlier one's write data, so both hits count.
@@ -651,10 +651,10 @@ Requests that meet
        already seen the reset, and otherwise reads 1 for at most two fabric
        cycles.
 
-Builder writes hold the first column of a render for at most 13 cycles in
+Builder writes hold the first column of a render for at most 12 cycles in
 all, because ``u_mem1`` is busy for at most 12 cycles in a row, once every
-2,048 beats, and the write of a record's last word can add one cycle to such
-a stretch. With the span queues empty, ``STEP_CYCLES`` is therefore at most
-22 for a first column of one read (9 without a write) and 24 for one of three
-reads, and the ``contention`` test measures 21 with the first read at the
-start of a stretch of 12.
+2,048 beats, and the write of a record's last word is made only while the
+mapper waits for that word. With the span queues empty, ``STEP_CYCLES`` is
+therefore at most 21 for a first column of one read (9 without a write) and
+23 for one of three reads, and the ``contention`` test measures 21 with the
+first read at the start of a stretch of 12.

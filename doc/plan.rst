@@ -254,15 +254,18 @@ the ingest output:
   the record's last pair at ``L`` (see `Record`_), ``w_end = p_end >> 2`` and
   ``s_end = p_end mod 4``. Let ``k`` be the number of pairs of its current
   word that level ``L`` has output. Level ``L`` takes the end write in a cycle
-  in which its current word is ``w_end``, ``k > s_end``, its
-  ``written_pairs`` is at most ``p_end``, it does not output the word's fourth
-  pair, and, for ``L`` of 1 to 4, no level from 1 to ``L-1`` is pending at the
-  end of the cycle. In the next cycle the word's slots 0 to ``k-1`` are
-  written under their byte mask: level 0 into ``u_mem0``, with ``mem0_busy``
-  high, unless a beat with ``b mod 4 = 3`` completes the word in that cycle
-  and the word is written whole instead; levels 1 to 4 into ``u_mem1`` as the
-  level that the arbiter grants, with ``mem1_busy`` high. Outside an end
-  write the byte mask of ``u_mem0`` stays at the whole word.
+  in which the mapper is in READ with its unit not present (``read_absent``),
+  its current word is ``w_end``, ``k > s_end``, its ``written_pairs`` is at
+  most ``p_end``, it does not output the word's fourth pair, and, for ``L`` of
+  1 to 4, no level from 1 to ``L-1`` is pending at the end of the cycle. While
+  that word is the level's current one every earlier word of the record is
+  written, so the unit that the mapper waits for is ``w_end``, and no other
+  read can wait behind the end write. In the next cycle the word's slots 0 to
+  ``k-1`` are written under their byte mask: level 0 into ``u_mem0``, with
+  ``mem0_busy`` high, unless a beat with ``b mod 4 = 3`` completes the word in
+  that cycle and the word is written whole instead; levels 1 to 4 into
+  ``u_mem1`` as the level that the arbiter grants, with ``mem1_busy`` high.
+  Outside an end write the byte mask of ``u_mem0`` stays at the whole word.
 
 A level never completes a word or pair again before its pending one is
 written: level 1 completes a word every 8 beats and the arbiter serves it
@@ -393,8 +396,9 @@ move the record by up to four columns and could drop most of the pre-trigger
 part. The record's last pair at the render level is
 ``p_end = ((T + end_rel - 1) mod 2^20) >> L``, which the mapper registers at
 the end of SETUP3. From level 5 every pair is written as it completes, and up
-to level 4 the end write puts ``p_end`` into its word as soon as the level
-has output it, so no render needs a beat after its record. A ``WINDOW`` of 0
+to level 4 the end write puts ``p_end`` into its word once the level has
+output it and the mapper waits for that word, so no render needs a beat after
+its record. A ``WINDOW`` of 0
 gives an empty record (``lo_rel = hi_rel``), and every column is outside it.
 
 Zoom mapper
@@ -653,7 +657,7 @@ committed, by the second case. While the synchronized request is low, a
 settings write may leave a candidate flip-flop metastable for one cycle, but
 only the copy of edge ``c`` is ever committed, and the settings stand still
 around that edge by the first case. The candidate's 96 registers clock in
-every cycle while no hand-over runs, which costs 0.97 mW at the workload (see
+every cycle while no hand-over runs, which costs 0.93 mW at the workload (see
 `Release 3.1`_).
 
 The request stays high for at most four fabric and five core cycles (80 ns at
@@ -2277,37 +2281,37 @@ corner (run ``fix-03``).
 Power
 ~~~~~
 
-``scripts/power_units.py`` on the sign-off of run ``fix-04`` gives 47.34 mW
-at the workload, 2.7 mW under the goal. By kind, in mW:
+``scripts/power_units.py`` on the sign-off of run ``fix-05`` gives 47.56 mW
+at the workload, 2.4 mW under the goal. By kind, in mW:
 
 .. list-table::
    :header-rows: 1
 
    * - Kind
      - Release 3.0 (``fast-05``)
-     - Release 3.1 (``fix-04``)
+     - Release 3.1 (``fix-05``)
    * - Registers
      - 5.768
-     - 6.356
+     - 6.361
    * - Clock buffers
      - 6.079
-     - 6.683
+     - 6.753
    * - Clock gates
      - 0.476
-     - 0.495
+     - 0.491
    * - Macros
      - 32.491
-     - 32.351
+     - 32.491
    * - Logic
      - 1.491
-     - 1.459
+     - 1.465
    * - Total
      - 46.306
-     - 47.343
+     - 47.561
 
-``u_cdc`` rises from 0.636 to 1.608 mW, because the candidate's 96 registers
+``u_cdc`` rises from 0.636 to 1.562 mW, because the candidate's 96 registers
 clock in every cycle while no hand-over runs. The mapper rises from 0.748 to
-0.832 mW with its second step timer and the end write's logic. The level-0
+0.858 mW with its second step timer and the end write's logic. The level-0
 macro's byte mask stays at the whole word outside an end write, so the
 macros draw what they drew in release 3.0.
 

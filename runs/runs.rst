@@ -245,6 +245,16 @@ run is in the file named in the first column.
      - 0
      - 0
      - 3.942, 52.8%
+   * - ``fix-05.rst``
+     - the commit that adds the record
+     - end write only while the mapper waits for the word; GDS, SIGNOFF PASS
+       of ``siarnaq_adr-fix`` at 47.56 mW, own checks PASS; 927 hold buffers
+     - +0.227
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 3.942, 52.8%
 
 The bench record ``metalfix-repro`` gives the runs that reproduced both
 defects of release 1.2. The hand-off records ``abstract-02`` and ``models-02``
@@ -258,8 +268,8 @@ the last with the figures of ``lowpower-03``. Runs ``fast-01`` to
 ``fast-05`` lay out release 3.0, and ``fast-05`` is its layout. The release
 run of 3.0 (commit ec3a19c) rebuilt all six, the release 2.0 DEF
 byte-identical to ``lowpower-03``'s and the release 3.0 DEF to ``fast-05``'s.
-Runs ``fix-01`` to ``fix-04`` lay out release 3.1, and ``fix-04`` is its
-layout. The release run of 3.1 (commit 91214af) rebuilt all seven, every DEF
+Runs ``fix-01`` to ``fix-05`` lay out release 3.1, and ``fix-05`` is its
+layout. The release run of commit 91214af rebuilt all seven, every DEF
 byte-identical to the release run of 3.0 and the release 3.1 DEF to
 ``fix-04``'s. The record ``retimed-01`` gives the registers that synthesis moved in
 each release, from partial runs of the sign-off's ``equiv`` and ``rtl``

@@ -38,20 +38,20 @@ siarnaq_adr-fix,bench_dropped_beats,0
 siarnaq_adr-fix,bench_ingest_msps,1000
 siarnaq_adr-fix,bench_selftest_cycles,10256
 siarnaq_adr-fix,bench_step_cycles,9
-siarnaq_adr-fix,bench_tile_cycles,1056
-siarnaq_adr-fix,cell_area_um2,531343
+siarnaq_adr-fix,bench_tile_cycles,1055
+siarnaq_adr-fix,cell_area_um2,527742
 siarnaq_adr-fix,core_area_um2,3.85387e+06
 siarnaq_adr-fix,die_area_um2,3.94191e+06
 siarnaq_adr-fix,excepted_endpoints,13687
 siarnaq_adr-fix,exceptions,16
-siarnaq_adr-fix,hold_slack_ns,0.056843
+siarnaq_adr-fix,hold_slack_ns,0.079945
 siarnaq_adr-fix,max_delays_ns,12
 siarnaq_adr-fix,period_ns,8
-siarnaq_adr-fix,power_mw,47.3434
-siarnaq_adr-fix,setup_slack_ns,0.187415
-siarnaq_adr-fix,synth_cells,18615
+siarnaq_adr-fix,power_mw,47.5613
+siarnaq_adr-fix,setup_slack_ns,0.226573
+siarnaq_adr-fix,synth_cells,18510
 siarnaq_adr-fix,timed_endpoints,33849
-siarnaq_adr-fix,wire_length_um,1.89277e+06
+siarnaq_adr-fix,wire_length_um,1.88188e+06
 siarnaq_adr-lowpower,bench_dropped_beats,0
 siarnaq_adr-lowpower,bench_ingest_msps,920
 siarnaq_adr-lowpower,bench_selftest_cycles,10256
