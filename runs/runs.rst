@@ -271,6 +271,7 @@ byte-identical to ``lowpower-03``'s and the release 3.0 DEF to ``fast-05``'s.
 Runs ``fix-01`` to ``fix-05`` lay out release 3.1, and ``fix-05`` is its
 layout. The release run of commit 91214af rebuilt all seven, every DEF
 byte-identical to the release run of 3.0 and the release 3.1 DEF to
-``fix-04``'s. The record ``retimed-01`` gives the registers that synthesis moved in
+``fix-04``'s, and the release run of 3.1 (commit 973f7a2) rebuilt them
+again, the release 3.1 DEF byte-identical to ``fix-05``'s. The record ``retimed-01`` gives the registers that synthesis moved in
 each release, from partial runs of the sign-off's ``equiv`` and ``rtl``
 checks.
